@@ -1,0 +1,162 @@
+.. ============================================================================
+.. design_review.rst : review findings against the plan and their cover
+.. ============================================================================
+
+==============================
+Pendant-XC Design Review
+==============================
+
+The plan was reviewed before design work by working concrete cases through
+it: area and pin counts against the floorplan, timing budgets across
+boundaries and corners, the clock and power plans, and the hazards of the
+switch itself. A second reading of the plan and the statement of work added
+cases 16 to 19. Each finding below was corrected in the Pendant-XC
+Implementation Plan or the Pendant-XC Interface Specification before the RTL
+was written, or is marked open.
+
+1. Findings
+===========
+
+The findings are listed in the table below. Bench runs are named by their
+``+test`` argument, and flow runs by their record under ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A chain step searches after its output word is written, finds the
+       connection it has just moved and moves it back. With c1 (1, 2) to
+       (1, 0) on middle 0 and c2 (1, 1) to (0, 3) on middle 1, CONNECT (0, 1)
+       to (0, 0) loses c1.
+     - serious
+     - The search of each step is made before the exchange of its output
+       word is written (Implementation Plan, 5.1).
+     - model tests ``test_r1_case`` and the random fills in
+       ``tests/test_engine.py``; bench runs ``r1_chain``, ``workload``
+   * - 2
+     - The active connection macro is read by the data path in every cycle,
+       so a LOOKUP or register read of it misroutes a slot or never gets a
+       cycle.
+     - serious
+     - Active words are captured from the data path's read stream. Only the
+       standby macro is written.
+     - bench run ``lookup_active``
+   * - 3
+     - The standby macro is busy for about 128 cycles after a swap. A
+       command or raw access issued at the first poll corrupts the overlap or
+       the copy.
+     - serious
+     - ``PENDING`` holds from COMMIT to the last copy write, and the standby
+       is closed to commands and raw accesses until then.
+     - bench run ``after_swap``
+   * - 4
+     - Idle middles keep a stale ``in_sel`` of 0, so a check of word s alone
+       refuses every CONNECT from lane 0.
+     - minor
+     - The input check uses the busy set from the search.
+     - bench run ``refused``; model tests
+   * - 5
+     - The pipeline table gave the wrong page for the read.
+     - minor
+     - Frame n is written into page n mod 2 and read from it during the
+       next period.
+     - bench runs ``workload``, ``random`` (every egress word checked)
+   * - 6
+     - ``reg_rdata`` could lag ``reg_ack`` by one management cycle.
+     - minor
+     - Both are loaded at one edge.
+     - every bench run samples ``reg_rdata`` at the first edge with
+       ``reg_ack`` high
+   * - 7
+     - The platform's regfile model is single-port with OR-ed writes, and
+       the 64x256 macro has an empty stub.
+     - minor
+     - The project's own models to the Liberty pins, ``wmask_in`` tied high.
+     - every bench run; gate simulation with those models
+   * - 8
+     - A core reset after the acknowledge, with ``reg_req`` still high,
+       repeats the request and can tear ``reg_rdata``.
+     - serious
+     - The management side drops its request once it sees the acknowledge,
+       holds ``reg_ack`` itself, and the core's read-data register has no
+       reset.
+     - bench run ``core_reset``
+   * - 9
+     - A core reset while a gated register block is stopped leaves it
+       unreset, and ``reg_ack`` is unknown at power-up.
+     - serious
+     - Every gate enable includes the synchronized reset and any pending
+       handshake.
+     - bench run ``core_reset``; four-state simulation (open)
+   * - 10
+     - A COMMIT just before the multiframe boundary writes slots with the
+       old ``in_sel`` and reads them with the new ``rd_addr``.
+     - serious
+     - One swap decision per multiframe, 8 cycles ahead of the boundary, and
+       everything else follows from it.
+     - bench run ``commit_window``
+   * - 11
+     - Two timing references disagree when strobes are early, late or
+       missing.
+     - serious
+     - One timebase with stated lock and relock counts, egress idle while
+       unlocked or relocking.
+     - bench run ``strobes``
+   * - 12
+     - The floorplan regions did not fit the core width.
+     - serious
+     - Region widths derived from the synthesized area and channel pin
+       counts, every third M7 track reserved, aspect ratio free within 1.8 to
+       2.2.
+     - floorplan and first placement records in ``runs/``; floorplan check
+   * - 13
+     - Sign-off adds macro power to the views' own clock-pin energy.
+     - serious
+     - The stated figures stay as added power, and the grid is sized for
+       about 8.4 mA per middle memory and 7.7 mA per connection macro.
+     - sign-off power and IR at the first full pass (open)
+   * - 14
+     - The middle band is narrowest where both connection macros share a
+       column.
+     - minor
+     - CM_A and CM_B stand in different columns.
+     - global-route congestion map (open)
+   * - 15
+     - RD to EGR and XI to TS are longer than first budgeted.
+     - minor
+     - Budgets corrected, both within 1 ns by estimate.
+     - placed timing at SS in ``runs/``
+   * - 16
+     - Two slices that receive COMMIT one cycle either side of the decision
+       swap 16,384 cycles apart, so the halves of a 128-bit word come from
+       different maps.
+     - serious
+     - ``MULTIFRAME`` is readable, and COMMIT can name the multiframe of the
+       swap, refused as ``PAST`` once its decision point has passed.
+     - bench run ``commit_window``
+   * - 17
+     - After a management reset, a new access takes the acknowledge of an
+       access that the core had already started, and is lost.
+     - serious
+     - The core copies the fields at acceptance, and completes an access
+       whose request fell without an acknowledge.
+     - bench run ``mgmt_reset``
+   * - 18
+     - Asynchronous reset assertion reaches synchronous-reset registers
+       untimed, so a request can be forwarded with half-reset fields.
+     - serious
+     - Each synchronized reset passes two further plain flip-flops, which
+       drive every functional reset and gate enable.
+     - bench runs ``core_reset``, ``mgmt_reset``; timed as ordinary paths
+   * - 19
+     - A relock during the page copy leaves the standby page partly old.
+     - serious
+     - The copy restarts at the next word 0, and ``PENDING`` holds until 64
+       words are copied in one unbroken period.
+     - bench run ``strobes``
