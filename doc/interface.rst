@@ -255,9 +255,11 @@ ingress (lane, slot) already feeds one. A failed ``CONNECT`` changes nothing and
 clears ``RESULT.VALID``. Otherwise it always succeeds: the standby page is
 rearranged so that every connection it held is still present, each to the
 same egress (lane, slot), and the new one is added. ``RESULT`` then gives
-``VALID`` = 1, the middle memory that carries the new connection and, as
-moves, the number of words that the rearrangement rewrote (zero when a
-middle was free at both slots, saturating at 127). The choice of middle and
+``VALID`` = 1, the in lane and in slot of the command, the middle memory
+that carries the new connection and, as moves, the number of exchanges that
+the rearrangement wrote (zero when a middle was free at both slots). An
+output-side and an input-side exchange of one word count as two. A chain has
+at most 63 input steps, so moves never exceeds 126. The choice of middle and
 of the words rewritten is deterministic, as the Implementation Plan
 (section 5.1) describes. A
 ``CONNECT`` takes at most about 9,000 core cycles.

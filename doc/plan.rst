@@ -171,8 +171,9 @@ For a connection from (a, s) to (b, t):
 Each word is read again before it is written, so a word that the chain meets
 twice is edited from its current content. Each search is made before the exchange of word u is written, so it never
 finds the connection that the step is moving. A chain visits each slot at most
-once, so it has at most 64 input steps, each a 64-word search. A worst-case
-``CONNECT`` takes about 64 x 140 = 9,000 cycles, under a multiframe.
+once and never reaches input slot s, so it has at most 63 input steps, each
+a 64-word search. A worst-case ``CONNECT`` takes about 63 x 140 = 8,800 cycles,
+under a multiframe.
 
 5.2 Other commands
 ------------------
