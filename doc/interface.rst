@@ -259,13 +259,14 @@ same egress (lane, slot), and the new one is added. ``RESULT`` then gives
 that carries the new connection and, as moves, the number of exchanges that
 the rearrangement wrote (zero when a middle was free at both slots). An
 output-side and an input-side exchange of one word count as two. A chain has
-at most 63 input steps, so moves never exceeds 126. The choice of middle and
+at most 63 input steps, so moves never exceeds 127 on a page that only
+commands have written. The choice of middle and
 of the words rewritten is deterministic, as the Implementation Plan
 (section 5.1) describes. A
 ``CONNECT`` takes at most about 9,000 core cycles.
 
 ``DISCONNECT`` removes the connection, if any, to the egress (lane, slot). It
-never fails.
+never fails, and leaves ``RESULT`` zero.
 
 ``LOOKUP`` reads the connection to the egress (lane, slot) from the page named
 by ``ARGUMENT`` bit 28. ``RESULT`` gives ``VALID`` = 1 with the in lane, in slot and
@@ -335,8 +336,11 @@ every ``out_sel`` holds 31.
 ``WORD_SELECT`` names a word and a page. A read of ``WORD_DATAk`` returns bits
 32k+31 to 32k of that word. A write of ``WORD_DATAk`` replaces those bits of the
 standby word and leaves the rest. Raw writes are not checked: a page written
-so that a middle carries two connections in one slot, or an egress has two
-sources, switches as its fields say.
+so that a middle carries two connections in one slot, or an input feeds two
+egresses, switches as its fields say. A ``CONNECT`` on such a page still ends,
+within about 6,000 core cycles, because the engine cuts a chain after 64
+input steps and takes middle 0 where no middle is free. The page is then
+undefined.
 
 * A write while ``WORD_SELECT`` names the active page is refused with
   ``WRITE_ACTIVE``.

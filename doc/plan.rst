@@ -172,8 +172,9 @@ Each word is read again before it is written, so a word that the chain meets
 twice is edited from its current content. Each search is made before the exchange of word u is written, so it never
 finds the connection that the step is moving. A chain visits each slot at most
 once and never reaches input slot s, so it has at most 63 input steps, each
-a 64-word search. A worst-case ``CONNECT`` takes about 63 x 140 = 8,800 cycles,
-under a multiframe.
+a 64-word search. The search reads one word a cycle, so a chain step takes
+about 91 cycles with the hub's read latency of 3, a direct ``CONNECT`` about 92,
+and a worst-case ``CONNECT`` about 5,900, well under a multiframe.
 
 5.2 Other commands
 ------------------
