@@ -1,0 +1,148 @@
+# ==========================================================================
+# Makefile  Pendant-XC implementation flow
+# ==========================================================================
+
+THREADS     ?= 8
+DESIGN_JSON ?= design.json
+FLOW_DIR    ?= build/flow
+
+FLOW_HOME   ?= /opt/orfs/flow
+OPENROAD    ?= openroad
+YOSYS       ?= yosys
+PYTHON      ?= python3
+
+RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
+
+export FLOW_HOME THREADS FLOW_DIR RTL_FILES
+export QT_QPA_PLATFORM = offscreen
+
+SETTINGS := flow/settings.tcl
+SDC      := constraints/pendant_xc.sdc
+
+.PHONY: all synth floorplan pdn global_place scan place ci-flow check-floorplan \
+        check-floorplan-bad clean-flow FORCE
+.DELETE_ON_ERROR:
+
+all: place
+
+# ==========================================================================
+# Content stamps
+# ==========================================================================
+
+# A stage reruns when the content of its inputs changes, not their dates.
+# Each stamp holds the hashes of the inputs and is rewritten only when they
+# differ from the last run.
+define stamp
+	@mkdir -p $(FLOW_DIR)
+	@sha256sum $(1) > $@.new
+	@echo "$(2)" >> $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+endef
+
+# Each OpenROAD stage runs one script of flow/, logs beside its checkpoint
+# and records its run time.
+define run_openroad
+	@echo "== $(1)"
+	@start=$$(date +%s); \
+	$(OPENROAD) -no_init -exit flow/$(1).tcl > $(FLOW_DIR)/$(1).log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/$(1).log; exit 1; }; \
+	echo "$(1) $$(( $$(date +%s) - start )) s" | tee $(FLOW_DIR)/$(1).time
+endef
+
+# ==========================================================================
+# Stages
+# ==========================================================================
+
+synth: $(FLOW_DIR)/synth.v
+floorplan: $(FLOW_DIR)/floorplan.odb
+pdn: $(FLOW_DIR)/pdn.odb
+global_place: $(FLOW_DIR)/global_place.odb
+scan: $(FLOW_DIR)/scan.odb
+place: $(FLOW_DIR)/place.odb
+
+$(FLOW_DIR)/synth.stamp: $(DESIGN_JSON) $(RTL_FILES) flow/synth.tcl $(SETTINGS) FORCE
+	$(call stamp,$(DESIGN_JSON) $(RTL_FILES) flow/synth.tcl $(SETTINGS),$(RTL_FILES))
+
+$(FLOW_DIR)/synth.v: $(FLOW_DIR)/synth.stamp
+	@echo "== synth"
+	@start=$$(date +%s); \
+	$(YOSYS) -q -l $(FLOW_DIR)/synth.log -c flow/synth.tcl > /dev/null \
+	  || { tail -20 $(FLOW_DIR)/synth.log; exit 1; }; \
+	echo "synth $$(( $$(date +%s) - start )) s" | tee $(FLOW_DIR)/synth.time
+
+$(FLOW_DIR)/floorplan.stamp: $(FLOW_DIR)/synth.v flow/floorplan.tcl $(SETTINGS) FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+$(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/floorplan.stamp
+	$(call run_openroad,floorplan)
+
+$(FLOW_DIR)/pdn.stamp: $(FLOW_DIR)/floorplan.odb flow/pdn.tcl $(SETTINGS) FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+$(FLOW_DIR)/pdn.odb: $(FLOW_DIR)/pdn.stamp
+	$(call run_openroad,pdn)
+
+$(FLOW_DIR)/scan_replace.stamp: $(FLOW_DIR)/pdn.odb flow/scan_replace.tcl $(SETTINGS) FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+$(FLOW_DIR)/scan_replace.odb: $(FLOW_DIR)/scan_replace.stamp
+	$(call run_openroad,scan_replace)
+
+$(FLOW_DIR)/global_place.stamp: $(FLOW_DIR)/scan_replace.odb flow/global_place.tcl $(SETTINGS) $(SDC) FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+$(FLOW_DIR)/global_place.odb: $(FLOW_DIR)/global_place.stamp
+	$(call run_openroad,global_place)
+
+$(FLOW_DIR)/scan.stamp: $(FLOW_DIR)/global_place.odb flow/scan_chains.tcl $(SETTINGS) FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+$(FLOW_DIR)/scan.odb: $(FLOW_DIR)/scan.stamp
+	$(call run_openroad,scan_chains)
+
+$(FLOW_DIR)/place.stamp: $(FLOW_DIR)/scan.odb flow/place.tcl $(SETTINGS) $(SDC) FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+$(FLOW_DIR)/place.odb: $(FLOW_DIR)/place.stamp
+	$(call run_openroad,place)
+
+# ==========================================================================
+# Checks
+# ==========================================================================
+
+# CI runs the flow through global placement and scan stitching, and fails on
+# an unconstrained endpoint, an SDC name that matches nothing, an illegal
+# macro, an unconnected supply pin or a floorplan target missed.
+ci-flow: $(FLOW_DIR)/scan.odb
+	@for mode in flow func shift; do \
+	  log=$(FLOW_DIR)/ci_checks_$$mode.log; \
+	  if [ $$mode = flow ]; then unset SIGNOFF_MODE; else export SIGNOFF_MODE=$$mode; fi; \
+	  $(OPENROAD) -no_init -exit flow/ci_checks.tcl > $$log 2>&1; status=$$?; \
+	  echo "-- $$mode"; grep -E '^(PASS|FAIL|SKIP) |^      ' $$log; \
+	  [ $$status -eq 0 ] || exit 1; \
+	done
+	$(MAKE) check-floorplan
+
+check-floorplan: $(FLOW_DIR)/floorplan.odb $(FLOW_DIR)/scan.odb
+	$(OPENROAD) -python -exit scripts/check_floorplan.py \
+	  --floorplan $(FLOW_DIR)/floorplan.odb --placed $(FLOW_DIR)/scan.odb --settings $(SETTINGS)
+
+# The check must fail on a floorplan with one middle memory turned away
+# from its partner.
+check-floorplan-bad: $(FLOW_DIR)/floorplan.odb $(FLOW_DIR)/scan.odb
+	@if $(OPENROAD) -python -exit scripts/check_floorplan.py \
+	  --floorplan $(FLOW_DIR)/floorplan.odb --placed $(FLOW_DIR)/scan.odb --settings $(SETTINGS) \
+	  --edit tests/cases/floorplan_bad/edit.json; then \
+	  echo "check_floorplan passed a bad floorplan"; exit 1; \
+	else echo "check_floorplan failed the bad floorplan, as it must"; fi
+
+# ==========================================================================
+# Later stages
+# ==========================================================================
+
+# Clock tree, routing and the final views follow place.odb.
+
+clean-flow:
+	rm -rf $(FLOW_DIR)
+
+FORCE:
