@@ -83,7 +83,8 @@ was switched, which requires all of the following for that ingress frame:
 * the timebase was locked at the first word of the frame and no relock was
   pending during any word of the frame (section 2),
 * the frame is not the first one that starts at a lock or relock,
-* the page initialization after a core reset had ended before the frame began.
+* the page initialization after a core reset had ended before the frame began
+  (slot 0 of the frame at the pins at least 71 cycles after ``rst_n`` rises).
 
 1.4 Connection map
 ------------------
@@ -125,7 +126,9 @@ While locked, the strobes are compared with their expected places.
   is pending from that word on. If the next frame strobe comes exactly 64
   cycles after the candidate, the timebase relocks: that word becomes slot
   0 of the next period (the period count goes on by one, and the multiframe
-  count by one when it wraps). If the next frame strobe comes at its old
+  count by one when it wraps). A strobe that is late by fewer than 64 cycles
+  therefore moves the period count on by one, and the multiframe strobe then
+  realigns the multiframe count as below. If the next frame strobe comes at its old
   expected place, or the 64th cycle after the candidate has no frame strobe,
   the candidate is dropped and nothing moves. A frame strobe at a third place
   becomes the new candidate.
@@ -137,7 +140,8 @@ While locked, the strobes are compared with their expected places.
   A multiframe candidate does not make the egress idle.
 
 Egress frames are idle while a frame relock is pending (section 1.3). A
-relock sets the flag ``RELOCKED`` in ``ERROR``.
+frame relock and a multiframe realignment both set the flag ``RELOCKED`` in
+``ERROR``. There is no swap decision while the timebase is unlocked.
 
 3. Register port
 ================
@@ -192,8 +196,8 @@ runs in the engine, ``PENDING`` from the acceptance of a ``COMMIT`` until the
 last copy write after the swap (section 4.3), and ``RELOCKING`` while a frame
 relock is pending. ``ACTIVE`` changes at the swap decision.
 
-``MULTIFRAME`` bits 15:0 give the multiframe count of the word now at the
-ingress register. It is zero while unlocked. Bits 31:16 give the multiframe
+``MULTIFRAME`` bits 15:0 give the multiframe count of the word one station
+after the ingress register. It is zero while unlocked. Bits 31:16 give the multiframe
 at which the last swap took effect, and are zero after a core reset.
 
 3.3 Error flags
@@ -230,7 +234,9 @@ software polls ``STATUS.BUSY`` for the end. A command is refused, with
 ``REFUSED`` set and nothing changed, when it is written while ``BUSY`` is high,
 or while ``PENDING`` is high (a ``LOOKUP`` of the active page aside). A refused
 command is never queued. Opcodes 0, 5, 6 and 7 set ``BAD_COMMAND`` and do
-nothing else.
+nothing else, whatever the state of ``BUSY`` and ``PENDING``. A refused ``COMMIT``
+sets ``REFUSED`` only, and is not checked for ``PAST``. A ``LOOKUP`` of the standby
+page while ``PENDING`` is high is refused.
 
 The commands are listed in the table below.
 
@@ -272,7 +278,9 @@ never fails, and leaves ``RESULT`` zero.
 by ``ARGUMENT`` bit 28. ``RESULT`` gives ``VALID`` = 1 with the in lane, in slot and
 middle memory of the connection, or ``VALID`` = 0 and zero fields when there is
 none. A ``LOOKUP`` of the active page takes up to about 140 core cycles, because
-active words are read as the data path reads them.
+active words are read as the data path reads them. When a swap decision falls
+inside it, the lookup is made again, so ``RESULT`` always comes from the page
+that is active when the command ends.
 
 4.3 COMMIT and the swap
 -----------------------
@@ -292,10 +300,12 @@ becomes the active page. Ingress frames from period 0 of that multiframe on
 are switched by the new page. During the following period both pages are in
 use by the data path, and during the period after that the new standby page
 is overwritten, word by word, with the new active page. ``PENDING`` falls after
-the last word of that copy is written, about 130 core cycles after the
-decision. If the timebase relocks during the copy, the copy starts again at
-the next word 0, and ``PENDING`` stays high until all 64 words have been copied
-in one unbroken period. While ``PENDING`` is high, the standby page is closed to
+the last word of that copy is written, 137 core cycles after the decision.
+If the timebase relocks during the copy, the copy starts again at the next
+word 0, and ``PENDING`` stays high until all 64 words have been copied in one
+unbroken period. If a relock skips the decision point of a ``COMMIT`` with
+``AT``, the swap takes place at the next decision point, and ``MULTIFRAME``
+gives that multiframe. While ``PENDING`` is high, the standby page is closed to
 commands and raw accesses. ``MULTIFRAME`` bits 31:16 give the multiframe of the
 swap as soon as it is decided.
 
@@ -343,7 +353,7 @@ input steps and takes middle 0 where no middle is free. The page is then
 undefined.
 
 * A write while ``WORD_SELECT`` names the active page is refused with
-  ``WRITE_ACTIVE``.
+  ``WRITE_ACTIVE`` (never ``REFUSED``).
 * Any access to the standby page while ``BUSY`` or ``PENDING`` is high is refused
   with ``REFUSED``.
 * A refused read returns zero. A refused write changes nothing.

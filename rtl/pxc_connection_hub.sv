@@ -94,8 +94,8 @@ module pxc_connection_hub
   logic [MULTIFRAME_BITS-1:0] distance;
   logic                       decide;
 
-  // A commit whose multiframe was skipped by a multiframe relock is
-  // overdue and swaps at the next decision point.
+  // A commit whose decision point was skipped by a relock is overdue and
+  // swaps at the next decision point.
   assign distance = multiframe_next - commit_multiframe;
   assign decide   = decision_point && (commit_wait || commit_start) && (!commit_at || !distance[MULTIFRAME_BITS-1]);
 
@@ -362,8 +362,8 @@ module pxc_connection_hub
   cm_word_t                   source_word;
   cm_word_t                   write_word;
 
-  // The copy writes the old page from the new page's station, so it
-  // reaches the old macro two edges after the word was read there.
+  // A copy write leaves the new page's station three edges after the
+  // stream read of its word, when the old page is no longer read.
   always_comb begin
     for (int page = 0; page < 2; page++) begin
       copy_write[page]  = tag3_copy && (tag3_in_page != page[0]);
