@@ -45,11 +45,34 @@
   ],
   "bench": {
     "top": "pxc_tb",
-    "files": [],
+    "files": [
+      "tb/pxc_tb_pkg.sv",
+      "tb/pxc_tb_page.sv",
+      "tb/pxc_tb.sv",
+      "tb/pxc_tb_checker.sv",
+      "tb/pxc_tb_lanes.sv",
+      "tb/pxc_tb_port.sv",
+      "tb/pxc_tb_runs_control.sv",
+      "tb/pxc_tb_runs_map.sv",
+      "tb/pxc_tb_runs_refused.sv",
+      "tb/pxc_tb_runs_reset.sv",
+      "tb/pxc_tb_runs_timing.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": []
+    "plusargs": [
+      "+test=workload",
+      "+test=random",
+      "+test=core_reset",
+      "+test=mgmt_reset",
+      "+test=strobes",
+      "+test=commit_window",
+      "+test=after_swap",
+      "+test=lookup_active",
+      "+test=refused",
+      "+test=r1_chain"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/switch.py",

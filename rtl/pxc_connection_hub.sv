@@ -388,10 +388,14 @@ module pxc_connection_hub
   // A segment write is a read-modify-write of the whole word.
   assign source_page = tag3_copy ? tag3_in_page : standby_page;
 
+  // Constant part-selects only: Yosys read a variable one on the left-hand
+  // side as a write of segment 0 alone.
   always_comb begin
     source_word = station[source_page];
-    if (raw_merge) begin
-      source_word[raw_segment_op*32 +: 32] = raw_write_data_op;
+    for (int segment = 0; segment < 8; segment++) begin
+      if (raw_merge && (raw_segment_op == segment[2:0])) begin
+        source_word[segment*32 +: 32] = raw_write_data_op;
+      end
     end
   end
 
