@@ -48,19 +48,19 @@
     "files": [
       "tb/pxc_tb_pkg.sv",
       "tb/pxc_tb_page.sv",
-      "tb/pxc_tb.sv",
-      "tb/pxc_tb_checker.sv",
       "tb/pxc_tb_lanes.sv",
       "tb/pxc_tb_port.sv",
-      "tb/pxc_tb_runs_control.sv",
+      "tb/pxc_tb_checker.sv",
       "tb/pxc_tb_runs_map.sv",
+      "tb/pxc_tb_runs_control.sv",
       "tb/pxc_tb_runs_refused.sv",
+      "tb/pxc_tb_runs_timing.sv",
       "tb/pxc_tb_runs_reset.sv",
-      "tb/pxc_tb_runs_timing.sv"
+      "tb/pxc_tb.sv"
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 8,
     "plusargs": [
       "+test=workload",
       "+test=random",
@@ -72,7 +72,8 @@
       "+test=lookup_active",
       "+test=refused",
       "+test=r1_chain"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "model/switch.py",

@@ -194,7 +194,7 @@ Address  Name              Access  Content
 ``STATUS.LOCKED`` is high while the timebase is locked, ``BUSY`` while a command
 runs in the engine, ``PENDING`` from the acceptance of a ``COMMIT`` until the
 last copy write after the swap (section 4.3), and ``RELOCKING`` while a frame
-relock is pending. ``ACTIVE`` changes at the swap decision.
+relock is pending. ``ACTIVE`` changes at the swap decision, and is 0 after a core reset.
 
 ``MULTIFRAME`` bits 15:0 give the multiframe count of the word one station
 after the ingress register. It is zero while unlocked. Bits 31:16 give the multiframe
@@ -228,7 +228,9 @@ Bit  Flag               Set when
 4.1 Issue
 ---------
 
-A command is issued by writing ``ARGUMENT`` and then ``COMMAND``. The write to
+A command is issued by writing ``ARGUMENT`` and then ``COMMAND``. The command
+takes its arguments when it is accepted, so a later write of ``ARGUMENT`` does
+not affect a running command. The write to
 ``COMMAND`` is acknowledged as soon as the command is accepted or refused, and
 software polls ``STATUS.BUSY`` for the end. A command is refused, with
 ``REFUSED`` set and nothing changed, when it is written while ``BUSY`` is high,
@@ -293,7 +295,10 @@ before slot 0 of period 0 of the multiframe reaches the ingress pins.
 * ``COMMIT`` with ``AT`` = 1 and multiframe X swaps at the decision point of
   multiframe X. It fails with ``PAST`` if X minus the current multiframe
   count, modulo 65,536, is 0 or at least 32,768, or if the decision point of
-  X has passed when it is accepted.
+  X has passed when it is accepted. A ``COMMIT`` accepted in the decision cycle
+  itself is too late for that decision.
+
+The first decision point after a lock is that of multiframe 1.
 
 ``PENDING`` rises when a ``COMMIT`` is accepted. At the decision, the standby page
 becomes the active page. Ingress frames from period 0 of that multiframe on
@@ -369,7 +374,8 @@ released synchronously inside the block.
 6.1 Core reset
 --------------
 
-``rst_n`` low resets the core domain alone. The timebase unlocks, a running
+``rst_n`` low resets the core domain alone. The egress is idle from the
+eighth core cycle after ``rst_n`` falls. The timebase unlocks, a running
 command stops, a pending swap is dropped, every egress frame is idle, and
 ``ERROR``, ``ARGUMENT``, ``WORD_SELECT`` and ``RESULT`` clear. After ``rst_n`` rises the
 core writes both pages with no connection (64 cycles) before it accepts a
@@ -381,7 +387,8 @@ not disturbed by a core reset while ``reg_ack`` is high.
 6.2 Management reset
 --------------------
 
-``mgmt_rst_n`` low resets the management side alone. ``reg_ack`` falls and
+``mgmt_rst_n`` low resets the management side alone. The requester should
+lower ``reg_req`` while ``mgmt_rst_n`` is low. ``reg_ack`` falls and
 ``reg_req`` is ignored until the reset has been released and synchronized.
 Traffic, the pages, the registers and a running command are untouched. An
 access that the core had already started is completed in the core, with no
