@@ -19,7 +19,7 @@ export QT_QPA_PLATFORM = offscreen
 SETTINGS := flow/settings.tcl
 SDC      := constraints/pendant_xc.sdc
 
-.PHONY: all synth floorplan pdn global_place scan place ci-flow check-floorplan \
+.PHONY: ci model-test all synth floorplan pdn global_place scan place ir ci-flow check-floorplan \
         check-floorplan-bad clean-flow FORCE
 .DELETE_ON_ERROR:
 
@@ -106,11 +106,27 @@ $(FLOW_DIR)/place.stamp: $(FLOW_DIR)/scan.odb flow/place.tcl $(SETTINGS) $(SDC) 
 $(FLOW_DIR)/place.odb: $(FLOW_DIR)/place.stamp
 	$(call run_openroad,place)
 
+# Static drop estimate on the placed grid, with the stated macro currents.
+ir: $(FLOW_DIR)/place.odb
+	$(call run_openroad,ir_estimate)
+	@grep -E "^Net|Worstcase IR drop|Percentage drop" $(FLOW_DIR)/ir_estimate.log
+
 # ==========================================================================
 # Checks
 # ==========================================================================
 
-# CI runs the flow through global placement and scan stitching, and fails on
+SIGNOFF_CONFIG := signoff/pendant_xc.toml
+
+# CI runs the sign-off groups that need only the sources, the flow with its
+# own checks, and sign-off's early run on the stitched placement.
+ci: model-test ci-flow check-floorplan-bad
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/ci_function
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/scan.odb -j $(THREADS) --out build/signoff/ci_early
+
+model-test:
+	$(PYTHON) -m pytest -q tests
+
+# The flow runs through global placement and scan stitching, and fails on
 # an unconstrained endpoint, an SDC name that matches nothing, an illegal
 # macro, an unconnected supply pin or a floorplan target missed.
 ci-flow: $(FLOW_DIR)/scan.odb
@@ -121,20 +137,27 @@ ci-flow: $(FLOW_DIR)/scan.odb
 	  echo "-- $$mode"; grep -E '^(PASS|FAIL|SKIP) |^      ' $$log; \
 	  [ $$status -eq 0 ] || exit 1; \
 	done
-	$(MAKE) check-floorplan
-
-check-floorplan: $(FLOW_DIR)/floorplan.odb $(FLOW_DIR)/scan.odb
 	$(OPENROAD) -python -exit scripts/check_floorplan.py \
 	  --floorplan $(FLOW_DIR)/floorplan.odb --placed $(FLOW_DIR)/scan.odb --settings $(SETTINGS)
 
-# The check must fail on a floorplan with one middle memory turned away
-# from its partner.
+# The same targets on the legalized placement.
+check-floorplan: $(FLOW_DIR)/floorplan.odb $(FLOW_DIR)/place.odb
+	$(OPENROAD) -python -exit scripts/check_floorplan.py \
+	  --floorplan $(FLOW_DIR)/floorplan.odb --placed $(FLOW_DIR)/place.odb --settings $(SETTINGS)
+
+# The check must fail on a floorplan with a middle memory turned away from
+# its partner, two lane pins swapped and a shape on a reserved M7 track,
+# and on exactly those three targets.
+BAD_CASE := tests/cases/floorplan_bad
+
 check-floorplan-bad: $(FLOW_DIR)/floorplan.odb $(FLOW_DIR)/scan.odb
-	@if $(OPENROAD) -python -exit scripts/check_floorplan.py \
+	@$(OPENROAD) -python -exit scripts/check_floorplan.py \
 	  --floorplan $(FLOW_DIR)/floorplan.odb --placed $(FLOW_DIR)/scan.odb --settings $(SETTINGS) \
-	  --edit tests/cases/floorplan_bad/edit.json; then \
-	  echo "check_floorplan passed a bad floorplan"; exit 1; \
-	else echo "check_floorplan failed the bad floorplan, as it must"; fi
+	  --edit $(BAD_CASE)/edit.json > $(FLOW_DIR)/check_floorplan_bad.log 2>&1; \
+	  grep -E '^(PASS|FAIL) |^      ' $(FLOW_DIR)/check_floorplan_bad.log; \
+	  grep -qx "check_floorplan: 3 failed: $$(cat $(BAD_CASE)/expected_failures)" $(FLOW_DIR)/check_floorplan_bad.log \
+	  && echo "check_floorplan failed the bad floorplan on the expected targets" \
+	  || { echo "check_floorplan did not fail the bad floorplan as expected"; exit 1; }
 
 # ==========================================================================
 # Later stages

@@ -354,8 +354,8 @@ standby word and leaves the rest. Raw writes are not checked: a page written
 so that a middle carries two connections in one slot, or an input feeds two
 egresses, switches as its fields say. A ``CONNECT`` on such a page still ends,
 within about 6,000 core cycles, because the engine cuts a chain after 64
-input steps and takes middle 0 where no middle is free. The page is then
-undefined.
+input steps and takes middle 0 where no middle is free. ``RESULT`` then gives
+moves saturated at 127, and the page is undefined.
 
 * A write while ``WORD_SELECT`` names the active page is refused with
   ``WRITE_ACTIVE`` (never ``REFUSED``).
@@ -384,7 +384,15 @@ yet seen acknowledged waits and is then executed exactly once. A request
 already acknowledged is never executed again. ``reg_ack`` and ``reg_rdata`` are
 not disturbed by a core reset while ``reg_ack`` is high.
 
-6.2 Management reset
+6.2 Scan mode
+-------------
+
+``scan_mode`` high bypasses both reset synchronizers, so that each domain's
+reset follows its pin two cycles sooner. With ``scan_mode`` high and ``scan_en``
+low the block otherwise works as in ``func``, and the first frame that can be
+switched after ``rst_n`` rises starts two cycles earlier than in section 1.3.
+
+6.3 Management reset
 --------------------
 
 ``mgmt_rst_n`` low resets the management side alone. The requester should

@@ -38,6 +38,7 @@ write_db $out_dir/place.odb
 # The report holds the test pins as in func.
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_mode]
+set_case_analysis 0 [get_ports scan_in[*]]
 
 set report $out_dir/place_timing.rpt
 report_worst_slack -max -digits 1                    >  $report
@@ -79,7 +80,8 @@ set channel [open $out_dir/place_cells.rpt w]
 dict for {kind count} $counts {
   puts $channel [format "%-24s %10d" $kind $count]
 }
-puts $channel [format "%-24s %10.1f %%" "SLVT share" [expr {100.0 * [dict get $counts SLVT] / [dict get $counts cells]}]]
+set slvt_share [expr {double([dict get $counts SLVT]) / [dict get $counts cells]}]
+puts $channel [format "%-24s %10.1f %%  (at most %.0f %%)" "SLVT share" [expr {100.0 * $slvt_share}] [expr {100.0 * $slvt_share_max}]]
 puts $channel [format "%-24s %10.1f um2" "cell area" $area]
 puts $channel [format "%-24s %10.1f um2" "macro area" $macro_area]
 puts $channel [format "%-24s %10.1f um2" "core area" $core_area]

@@ -78,6 +78,16 @@ set reserved_layer  M7
 set reserved_every  3
 
 # ==========================================================================
+# Power grid
+# ==========================================================================
+
+# Macro currents from the clock-pin energy of the views plus the stated
+# macro power, at the typical supply.
+set supply_voltage 0.7
+set macro_current  {fakeregfile_128x64 8.4e-3 fakeram7_64x256 7.7e-3}
+set input_activity 0.2
+
+# ==========================================================================
 # Placement and repair
 # ==========================================================================
 
@@ -86,7 +96,6 @@ set dont_use        {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set repair_flavors  {LVT RVT SLVT}
 set slvt_share_max  0.25
 set setup_margin    0
-set hold_margin     10
 
 # ==========================================================================
 # Sessions

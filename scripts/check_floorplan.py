@@ -5,6 +5,7 @@
 import argparse
 import json
 import math
+import os
 import re
 import sys
 
@@ -37,20 +38,22 @@ def open_db(path):
     return db
 
 
-def apply_edit(block, edit):
+def apply_edit(block, edit, settings):
     # A test case turns one macro, chosen by master and rank, to another
-    # orientation, or moves one pin to another place.
+    # orientation, swaps two pins, or puts a shape on a reserved track.
     for change in edit.get("orient", []):
         insts = sorted(
             (i for i in block.getInsts() if i.getMaster().getName() == change["master"]),
             key=lambda i: natural_key(i.getName()),
         )
         inst = insts[change["index"]]
-        box = inst.getBBox()
+        before = box_of(inst)
         status = inst.getPlacementStatus()
         inst.setPlacementStatus("PLACED")
         inst.setOrient(change["orient"])
-        inst.setLocation(box.xMin(), box.yMin())
+        after = box_of(inst)
+        x, y = inst.getLocation()
+        inst.setLocation(x + before[0] - after[0], y + before[1] - after[1])
         inst.setPlacementStatus(status)
     for change in edit.get("pin_swap", []):
         first = block.findBTerm(change[0]).getBPins()[0]
@@ -65,6 +68,11 @@ def apply_edit(block, edit):
         odb.dbBox.destroy(second_box)
         odb.dbBox.create(first, layer_second, *second_coords)
         odb.dbBox.create(second, layer_first, *first_coords)
+    if edit.get("reserved_track_shape"):
+        layer, reserved, width, _ = reserved_tracks(block, settings)
+        core = block.getCoreArea()
+        centre = next(x for x in reserved if x > core.xMin())
+        odb.dbObstruction_create(block, layer, centre - width // 2, core.yMin(), centre + width // 2, core.yMin() + 1000)
 
 
 def natural_key(name):
@@ -472,9 +480,11 @@ def shapes_on(block, layer):
                     yield net.getName(), (box.xMin(), box.xMax())
         for shape in wire_shapes(net):
             if shape.isVia():
-                for part in odb.dbShape.getViaBoxes(shape, []):
+                via = shape.getTechVia() or shape.getVia()
+                x = shape.getViaXY()[0]
+                for part in via.getBoxes():
                     if part.getTechLayer() and part.getTechLayer().getName() == name:
-                        yield net.getName(), (part.xMin(), part.xMax())
+                        yield net.getName(), (x + part.xMin(), x + part.xMax())
             elif shape.getTechLayer().getName() == name:
                 yield net.getName(), (shape.xMin(), shape.xMax())
     for bterm in block.getBTerms():
@@ -529,7 +539,7 @@ def check_layers(block, settings):
     verdict(
         "m7_reservation",
         not problems and len(reserved) > 0,
-        f"{len(reserved)} reserved tracks, {count} {layer.getName()} shapes clear of them",
+        f"{len(reserved)} reserved tracks, {count} {layer.getName()} shapes checked",
         problems,
     )
 
@@ -548,14 +558,14 @@ def main():
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
-    platform = re.sub(r"\$::env\(FLOW_HOME\)", __import__("os").environ.get("FLOW_HOME", ""), settings["platform"])
+    platform = settings["platform"].replace("$::env(FLOW_HOME)", os.environ["FLOW_HOME"])
     settings["make_tracks"] = f"{platform}/openRoad/make_tracks.tcl"
     floorplan = open_db(args.floorplan).getChip().getBlock()
     placed = open_db(args.placed).getChip().getBlock()
     if args.edit:
         edit = json.load(open(args.edit))
-        apply_edit(floorplan, edit)
-        apply_edit(placed, edit)
+        apply_edit(floorplan, edit, settings)
+        apply_edit(placed, edit, settings)
 
     check_outline(floorplan, settings)
     check_macros(placed, settings)

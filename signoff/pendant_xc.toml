@@ -18,12 +18,10 @@ gds   = "build/flow/final.gds"
 [[mode]]
 name = "func"
 sdc  = ["constraints/pendant_xc.sdc"]
-vars = { PXC_MODE = "func" }
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/pendant_xc.sdc"]
-vars = { PXC_MODE = "shift" }
 
 # ----------------------------------------------------------------------------
 # Macros and their simulation models

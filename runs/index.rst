@@ -1,0 +1,18 @@
+.. ============================================================================
+.. index.rst : table of implementation runs
+.. ============================================================================
+
+========================
+Pendant-XC Run Records
+========================
+
+Every run that decided something is listed in the table below, with its
+record beside it. Slack is at the slow corner (SS, 0.63 V, 100 C) in ``func``,
+in ps. Area is the standard-cell area without macros.
+
+=====  ==========  ============  =======  =======  =======  ========  =====  =========  ===========================
+Run    Commit      Stage         WNS      TNS      Hold     Overflow  DRC    Area um2   Record
+=====  ==========  ============  =======  =======  =======  ========  =====  =========  ===========================
+0001   f4b9aa3     synthesis     n/a      n/a      n/a      n/a       n/a    6,240      ``0001_trial_synthesis.rst``
+0002   800fa23     placement     +224     0        n/a      n/a       n/a    7,328      ``0002_first_placement.rst``
+=====  ==========  ============  =======  =======  =======  ========  =====  =========  ===========================

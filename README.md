@@ -1,0 +1,64 @@
+# Pendant-XC
+
+Pendant-XC is one 64-bit slice of a 16-lane OTN space-time-space
+cross-connect, built as the hardened block `pendant_xc` in ASAP7 at 1.0 GHz.
+Each of 16 ingress lanes delivers a 64-bit word every cycle in a 64-slot
+calendar. An input crossbar, 16 middle time-switch memories
+(`fakeregfile_128x64`, two 64-word pages each) and an output crossbar switch
+every word to any egress lane and slot under a connection map held in two
+`fakeram7_64x256` pages. A rearrangement engine edits the standby page, and
+the pages swap at a multiframe boundary with no word lost or duplicated. A
+request/acknowledge register port on a 100 MHz management clock controls it.
+
+![Placed layout](runs/placed_0002.png)
+
+The block is specified in `doc/plan.rst` (Pendant-XC Implementation Plan) and
+`doc/interface.rst` (Pendant-XC Interface Specification). `doc/design_review.rst`
+holds the review findings and the runs that cover them.
+
+## Status
+
+The design is not signed off. It has been taken through placement only: no
+clock tree, routing, GDS or whole sign-off run exists yet. The figures below
+come from the runs named beside them, on the commit that each run record
+gives.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Core clock at SS, 0.63 V, 100 C | 1.0 GHz, setup slack >= 0 | +224 ps placed, ideal clocks | runs 0002 |
+| Hold at FF | >= 0 | not yet measured | |
+| Throughput | 1,024 Gb/s | 1,024 Gb/s | bench `workload` |
+| Frame latency | 64 + at most 11 cycles, equal on all lanes | 69 cycles, spread 0 | bench `workload` |
+| Middle memories | 16 (up to 17) | 16 | run 0001 |
+| Cells | about 48,000 | 47,949 synthesized, 51,828 placed | runs 0001, 0002 |
+| SLVT share | at most 25% of cells | 0% placed | run 0002 |
+| Utilization at floorplan | 46% | 46.0% | run 0002 |
+| Aspect ratio | about 2:1 | 2.01 (247.5 x 123.1 um core) | run 0002 |
+| Static IR drop | at most 2.5% per rail | not yet measured | |
+| Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 15 of 20 | run 0003 |
+| RTL coverage | 90% lines and branches | 99.0%, 98.1% | run 0003 |
+
+Open items stand in `signoff/pending` and `tb/pending`.
+
+## Test
+
+The test command, which `.ci/run` calls:
+
+    make ci
+
+It runs the reference model's tests, the sign-off checks `lock`, `design`,
+`bench` and `mutants`, the flow through global placement and scan stitching
+with its own checks (unconstrained endpoints, unmatched constraints, macro
+legality, supply connections, floorplan and scan targets), and the sign-off
+command's early check on the placed database.
+
+`make place` rebuilds synthesis, floorplan, power grid, scan and placement
+from a clean checkout into `build/flow/`.
+
+## Tools
+
+The project needs these installed tools: Yosys (with `read_slang`),
+OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3 with pytest, and the
+sign-off command `signoff`, which is the project's sign-off. The ASAP7
+platform files are used where OpenROAD-flow-scripts installs them
+(`$FLOW_HOME/platforms/asap7`).
