@@ -226,3 +226,129 @@ Clock gates (``ICGx1_ASAP7_75t_R``, test enable from ``scan_en``) stop the engin
 word registers and the register block when idle. A gate's enable includes the
 synchronized reset and any pending handshake, and is computed on the
 free-running clock, so a gated register is always reset.
+
+Scan chains are stitched after global placement by location. The 15 core
+chains hold about 430 flip-flops each, and the management chain holds 83.
+The four reset synchronizer flip-flops are left out of the chains.
+
+8. Floorplan
+============
+
+8.1 Outline
+-----------
+
+The outline is derived from the synthesized area at 46% utilization of
+cells and macros over the core and an aspect ratio of about 2:1. With
+6,408 um2 of standard cells and 7,606 um2 of macros (16 x 281 um2 and
+2 x 1,556 um2), the core must hold 14,015 / 0.46 = 30,470 um2, which gives
+246.9 by 123.4 um at 2:1. Heights step by 2.16 um (eight rows of 0.27 um) and
+widths by 0.432 um, so that macros flush with the core edges keep their pins
+on track, and the core is 247.5 by 123.1 um (aspect ratio 2.01, run 0002).
+
+8.2 Regions
+-----------
+
+The regions from west to east follow the data flow, as listed in the table
+below. The side regions are sized from the area of the cells that the flow
+script reaches from the lane pins through logic up to the first registers,
+and the memory field from the macro rows.
+
+==================  ==========  ============================================
+Region              Width um    Content
+==================  ==========  ============================================
+West                40.6        ING registers, input crossbar, XI registers
+Memory field        167.6       two macro rows, middle band
+East                39.3        output crossbar, EGR registers
+==================  ==========  ============================================
+
+The ING and EGR registers are not fenced. The placer puts them at a median
+x of 5.9 um and 242.8 um, beside their pins.
+
+8.3 Memory field
+----------------
+
+Each row holds eight middle memories in facing pairs (MY then R0, pins on
+M4) with a 7.5 um pin channel, and one connection macro with a 13.5 um pin
+channel. CM_A stands second from the west in the north row and CM_B second
+from the east in the south row, so the middle band is narrowed from one side
+only at each column. Every macro has a 2 um halo, and both rows are flush
+with the core edges.
+
+The middle band carries the point-to-point buses, the connection-word hub
+and the engine. Its horizontal capacity is listed in the table below, for
+M2, M4 and M6 at 36, 48 and 64 nm pitch (64 tracks per um together).
+
+=============================  ==========  ==============
+Column                         Band um     Tracks
+=============================  ==========  ==============
+middle memory above and below  51.9        about 3,300
+connection macro on one side   38.7        about 2,500
+=============================  ==========  ==============
+
+The buses that cross a column are at most the 16 XI-to-memory buses, the
+16 RD-to-EGR buses and the connection-word fields, about 1,300 wires at the
+widest column, so the band uses at most about half of its tracks.
+
+8.4 Pins and layers
+-------------------
+
+``in_data`` enters on the west edge and ``out_data`` leaves on the east edge,
+each in lane order with lane 0 at the north end, on M4 and M5. The strobes
+sit at the south end of their edges. The register port, clocks, resets and
+scan pins are on the south edge, with ``clk`` near the middle.
+
+Signals route on M2 to M7. Every third M7 track, counted from the core's
+first M7 track, is reserved for the other slice's buses: the flow removes
+those tracks from the M7 track grid, so the router never uses them, and the
+block places no M7 shape on them.
+
+9. Power grid
+=============
+
+The grid has M1 and M2 rails, M5 straps (0.12 um at 5.4 um) and M6 straps
+(0.288 um at 5.4 um), M7 straps (0.032 um at 2.688 um) on free M7 tracks
+only, and an M8 and M9 mesh (1.2 um and 1.6 um straps at 5.4 and 10.8 um)
+with the block's supply pins on M9. The macros, whose supply stripes are on
+M4, get M5 straps at 1.08 um. Vias between M6 and M7 use a cut pitch of
+0.34 um by 0.08 um, and between M8 and M9 0.114 um, to keep the cut spacing
+rules.
+
+The grid is sized for the stated macro power added to the clock-pin energy of
+the views, about 8.4 mA per middle memory and 7.7 mA per connection macro at
+0.7 V. The flow's own estimate of static drop on the placed design, with 0.2
+input activity at SS, is 1.71% on VDD and 1.47% on VSS, against the limit of
+2.5% (estimate only; sign-off's figure comes from the routed design with the
+workload's activity).
+
+10. Clock tree
+==============
+
+``clk`` enters near the middle of the south edge and is balanced over the
+core registers and the 36 macro clock pins, which are hung on the register
+tree so that the macros are clocked with the flip-flops. The port registers
+at the west and east edges must lie within 30 ps of the mean arrival, which
+the port budgets count from. ``mgmt_clk`` has a small tree of its own beside
+the register block.
+
+11. Budgets
+===========
+
+The timing budget of each station at SS with 30 ps uncertainty and 5%
+derate (10% on the macros' typical-only views) is listed in the table below.
+
+==================  ==========================  ==========  ============
+Path                Length                      Estimate    Budget
+==================  ==========================  ==========  ============
+pin to ING          under 20 um                 100 ps      450 ps in
+ING to XI           120 um and 16:1 selector    350 ps      970 ps
+XI to TS write      up to 220 um                300 ps      970 ps
+TS read to RD       local                       240 ps      970 ps
+RD to EGR           up to 290 um and selector   550 ps      970 ps
+EGR to pin          local                       100 ps      500 ps out
+CM to field         up to 150 um, one station   450 ps      970 ps
+==================  ==========================  ==========  ============
+
+Placed slack at SS with ideal clocks is in the run records. The static drop
+is measured from the block's M9 supply pins. The drop of the chip top's grid
+down to those pins adds to it, so the 2.5% is shared between the two levels,
+and the block aims to stay well under it.
