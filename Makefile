@@ -19,7 +19,7 @@ export QT_QPA_PLATFORM = offscreen
 SETTINGS := flow/settings.tcl
 SDC      := constraints/pendant_xc.sdc
 
-.PHONY: ci model-test all synth floorplan pdn global_place scan place ir ci-flow check-floorplan \
+.PHONY: ci model-test four-state four-state-bad all synth floorplan pdn global_place scan place ir ci-flow check-floorplan \
         check-floorplan-bad clean-flow FORCE
 .DELETE_ON_ERROR:
 
@@ -119,7 +119,7 @@ SIGNOFF_CONFIG := signoff/pendant_xc.toml
 
 # CI runs the sign-off groups that need only the sources, the flow with its
 # own checks, and sign-off's early run on the stitched placement.
-ci: model-test ci-flow check-floorplan-bad
+ci: model-test four-state four-state-bad ci-flow check-floorplan-bad
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/ci_function
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/scan.odb -j $(THREADS) --out build/signoff/ci_early
 
@@ -158,6 +158,29 @@ check-floorplan-bad: $(FLOW_DIR)/floorplan.odb $(FLOW_DIR)/scan.odb
 	  grep -qx "check_floorplan: 3 failed: $$(cat $(BAD_CASE)/expected_failures)" $(FLOW_DIR)/check_floorplan_bad.log \
 	  && echo "check_floorplan failed the bad floorplan on the expected targets" \
 	  || { echo "check_floorplan did not fail the bad floorplan as expected"; exit 1; }
+
+# Four-state simulation in Icarus: no egress, scan or acknowledge output is
+# unknown from a few cycles after reset, and a read is answered. The second
+# target shows that it fails when no reset is applied.
+STDCELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+FOUR_STATE_DIR := build/four_state
+
+$(FOUR_STATE_DIR)/four_state.vvp: $(RTL_FILES) macros/fakeregfile_128x64.sv macros/fakeram7_64x256.sv tests/four_state/pxc_four_state_tb.sv
+	@mkdir -p $(FOUR_STATE_DIR)
+	iverilog -g2012 -o $@ -s pxc_four_state_tb -Irtl $(RTL_FILES) macros/fakeregfile_128x64.sv macros/fakeram7_64x256.sv \
+	  -l $(STDCELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v -l $(STDCELL_MODELS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+	  tests/four_state/pxc_four_state_tb.sv 2>&1 | grep -v "sorry:" || true
+	@test -f $@
+
+four-state: $(FOUR_STATE_DIR)/four_state.vvp
+	vvp -n $< | tee $(FOUR_STATE_DIR)/four_state.log
+	@grep -q "^FOUR-STATE PASS" $(FOUR_STATE_DIR)/four_state.log
+
+four-state-bad: $(FOUR_STATE_DIR)/four_state.vvp
+	@vvp -n $< +no_reset > $(FOUR_STATE_DIR)/four_state_bad.log
+	@if grep -q "^FOUR-STATE FAIL" $(FOUR_STATE_DIR)/four_state_bad.log; then \
+	  echo "four-state check failed without reset, as it must"; \
+	else echo "four-state check passed without reset"; exit 1; fi
 
 # ==========================================================================
 # Later stages
