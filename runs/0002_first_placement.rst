@@ -6,7 +6,9 @@
 Run 0002: First Placement
 ==================================
 
-The floorplan was derived from run 0001 at 46% utilization and an aspect
+The RTL of this run was the working tree shortly before commit 800fa23,
+whose hub differs from it in a few lines. The floorplan was derived from the
+synthesized area at 46% utilization and an aspect
 ratio of 2.0. The figures of ``build/flow/floorplan.rpt`` are listed in the
 table below.
 

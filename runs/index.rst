@@ -15,4 +15,6 @@ Run    Commit      Stage         WNS      TNS      Hold     Overflow  DRC    Are
 =====  ==========  ============  =======  =======  =======  ========  =====  =========  ===========================
 0001   f4b9aa3     synthesis     n/a      n/a      n/a      n/a       n/a    6,240      ``0001_trial_synthesis.rst``
 0002   800fa23     placement     +224     0        n/a      n/a       n/a    7,328      ``0002_first_placement.rst``
+0003   f4b9aa3     RTL checks    n/a      n/a      n/a      n/a       n/a    n/a        ``0003_mutant_baseline.rst``
+0004   9ea5412     placement     +172     0        n/a      n/a       n/a    7,121      ``0004_clean_checkout.rst``
 =====  ==========  ============  =======  =======  =======  ========  =====  =========  ===========================

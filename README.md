@@ -10,7 +10,7 @@ every word to any egress lane and slot under a connection map held in two
 the pages swap at a multiframe boundary with no word lost or duplicated. A
 request/acknowledge register port on a 100 MHz management clock controls it.
 
-![Placed layout](runs/placed_0002.png)
+![Placed layout](runs/placed_0004.png)
 
 The block is specified in `doc/plan.rst` (Pendant-XC Implementation Plan) and
 `doc/interface.rst` (Pendant-XC Interface Specification). `doc/design_review.rst`
@@ -25,16 +25,16 @@ gives.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.0 GHz, setup slack >= 0 | +224 ps placed, ideal clocks | runs 0002 |
+| Core clock at SS, 0.63 V, 100 C | 1.0 GHz, setup slack >= 0 | +172 ps placed, ideal clocks | run 0004 |
 | Hold at FF | >= 0 | not yet measured | |
 | Throughput | 1,024 Gb/s | 1,024 Gb/s | bench `workload` |
 | Frame latency | 64 + at most 11 cycles, equal on all lanes | 69 cycles, spread 0 | bench `workload` |
 | Middle memories | 16 (up to 17) | 16 | run 0001 |
-| Cells | about 48,000 | 47,949 synthesized, 51,828 placed | runs 0001, 0002 |
-| SLVT share | at most 25% of cells | 0% placed | run 0002 |
-| Utilization at floorplan | 46% | 46.0% | run 0002 |
-| Aspect ratio | about 2:1 | 2.01 (247.5 x 123.1 um core) | run 0002 |
-| Static IR drop | at most 2.5% per rail | not yet measured | |
+| Cells | about 48,000 | 47,949 synthesized, 50,574 placed | runs 0001, 0004 |
+| SLVT share | at most 25% of cells | 0% placed | run 0004 |
+| Utilization at floorplan | 46% | 46.0% (48.3% placed) | run 0004 |
+| Aspect ratio | about 2:1 | 2.01 (247.5 x 123.1 um core) | run 0004 |
+| Static IR drop | at most 2.5% per rail | estimate 1.71% VDD, 1.47% VSS (flow estimate, not sign-off) | `make ir` |
 | Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 15 of 20 | run 0003 |
 | RTL coverage | 90% lines and branches | 99.0%, 98.1% | run 0003 |
 
