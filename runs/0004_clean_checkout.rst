@@ -52,3 +52,19 @@ slack. The picture ``placed_0004.png`` shows this placement.
 
 Not checked: clock tree, hold, routing, and the port registers' clock
 arrival, which the port budgets count from.
+
+The flow's own static drop estimate (``make ir``, 132 s) on this placement,
+at SS with 0.2 input activity and the macro currents of the plan (8.4 mA a
+middle memory, 7.7 mA a connection macro), fed at the M9 supply pins:
+
+.. code-block:: text
+
+   Net              : VDD
+   Worstcase IR drop: 1.20e-02 V
+   Percentage drop  : 1.71 %
+   Net              : VSS
+   Worstcase IR drop: 1.03e-02 V
+   Percentage drop  : 1.47 %
+
+This is an estimate without the workload's activity or routed parasitics,
+not sign-off's ``ir`` check.
