@@ -60,7 +60,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 8,
+    "seconds": 12,
     "plusargs": [
       "+test=workload",
       "+test=random",

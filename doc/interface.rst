@@ -84,7 +84,9 @@ was switched, which requires all of the following for that ingress frame:
   pending during any word of the frame (section 2),
 * the frame is not the first one that starts at a lock or relock,
 * the page initialization after a core reset had ended before the frame began
-  (slot 0 of the frame at the pins at least 71 cycles after ``rst_n`` rises).
+  (slot 0 of the frame at the pins at least 71 cycles after ``rst_n`` rises,
+  counted from the first ``clk`` edge that samples ``rst_n`` high to the edge that
+  samples slot 0).
 
 1.4 Connection map
 ------------------
@@ -355,7 +357,8 @@ so that a middle carries two connections in one slot, or an input feeds two
 egresses, switches as its fields say. A ``CONNECT`` on such a page still ends,
 within about 6,000 core cycles, because the engine cuts a chain after 64
 input steps and takes middle 0 where no middle is free. ``RESULT`` then gives
-moves saturated at 127, and the page is undefined.
+``VALID`` = 1, the in lane and in slot of the command and moves saturated at
+127. Its middle and the page are undefined.
 
 * A write while ``WORD_SELECT`` names the active page is refused with
   ``WRITE_ACTIVE`` (never ``REFUSED``).

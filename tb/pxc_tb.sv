@@ -35,6 +35,7 @@ module pxc_tb;
   pxc_tb_lanes lanes (.clk(clk));
   pxc_tb_port  port  (.mgmt_clk(mgmt_clk));
 
+  logic        scan_mode = 1'b0;
   logic [15:0] scan_out;
 
   pendant_xc dut (
@@ -55,7 +56,7 @@ module pxc_tb;
     .mgmt_clk   (mgmt_clk),
     .mgmt_rst_n (port.mgmt_rst_n),
     .scan_en    (1'b0),
-    .scan_mode  (1'b0),
+    .scan_mode  (scan_mode),
     .scan_in    (16'h0),
     .scan_out   (scan_out)
   );
@@ -69,7 +70,9 @@ module pxc_tb;
   pxc_tb_runs_reset   runs_reset ();
 
   always @(posedge clk) begin
-    if (scoreboard.checking && scan_out !== 16'h0) fail($sformatf("scan_out 0x%04h with scan_mode low", scan_out));
+    if (scoreboard.checking && scan_mode === 1'b0 && scan_out !== 16'h0) begin
+      fail($sformatf("scan_out 0x%04h with scan_mode low", scan_out));
+    end
   end
 
   // ==========================================================================

@@ -24,10 +24,11 @@ interface pxc_tb_lanes (input logic clk);
   // Generator settings
   // ==========================================================================
 
-  bit       strobes_on  = 1'b0;
-  bit       mfs_on      = 1'b1;
-  longint   frame_phase = 0;
-  longint   lock_cycle  = -1;
+  bit       strobes_on   = 1'b0;
+  bit       mfs_on       = 1'b1;
+  bit       open_release = 1'b0;
+  longint   frame_phase  = 0;
+  longint   lock_cycle   = -1;
   bit [1:0] strobe_override [longint];
 
   logic [LANES*64-1:0] history [256];
@@ -45,6 +46,7 @@ interface pxc_tb_lanes (input logic clk);
   bit     mf_candidate      = 1'b0;
   int     mf_candidate_age  = 0;
   bit     in_reset          = 1'b1;
+  bit     lock_open         = 1'b0;
   longint reset_fall_cycle  = 0;
   longint reset_rise_cycle  = 0;
   int     relocks           = 0;
@@ -72,7 +74,7 @@ interface pxc_tb_lanes (input logic clk);
     frame_open  = 1'b1;
     open_idle   = idle;
     open_length = 0;
-    open_frame  = '{c, period, multiframe, either || (c < reset_rise_cycle + INIT_GUARD)};
+    open_frame  = '{c, period, multiframe, either || lock_open || (c < reset_rise_cycle + INIT_GUARD)};
   endfunction
 
   function automatic void advance();
@@ -100,6 +102,7 @@ interface pxc_tb_lanes (input logic clk);
         frames.delete();
       end
       in_reset = 1'b1;
+      lock_open = 1'b0;
       locked = 1'b0;
       candidate = 1'b0;
       mf_candidate = 1'b0;
@@ -113,9 +116,15 @@ interface pxc_tb_lanes (input logic clk);
       in_reset = 1'b0;
       reset_rise_cycle = c;
     end
-    if (c < reset_rise_cycle + RELEASE_GUARD) begin
-      if (fs && mfs) fail("bench schedule: lock strobe while the core reset is being released");
-      return;
+    // A lock strobe this close to the release is only scheduled on purpose.
+    // Whether it locks is left open, and so is every frame after it.
+    if (c < reset_rise_cycle + RELEASE_GUARD && !locked) begin
+      if (!(fs && mfs)) return;
+      if (!open_release) begin
+        fail("bench schedule: lock strobe while the core reset is being released");
+        return;
+      end
+      lock_open = 1'b1;
     end
 
     // Lock

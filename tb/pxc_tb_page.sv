@@ -247,6 +247,18 @@ package pxc_tb_page_pkg;
     return 1'b1;
   endfunction
 
+  // Full map placed raw, in which egress (j, t) is read from middle
+  // (j + t) mod 16, so that every egress lane reads every middle somewhere.
+  // Output slot t takes input slot (5t + shift) mod 64, one slot to one.
+  function automatic void build_rotated(connection_page page, int shift);
+    page.clear();
+    for (int t = 0; t < SLOTS; t++) begin
+      for (int j = 0; j < LANES; j++) begin
+        page.place((j + 3 * t + shift) % LANES, (5 * t + shift) % SLOTS, j, t, (j + t) % MIDDLES);
+      end
+    end
+  endfunction
+
   // Every lane of input slot in_slots[k] goes to output slot out_slots[k]
   function automatic bit build_block(connection_page page, int in_slots[], int out_slots[], int shift);
     foreach (in_slots[k]) begin
@@ -275,6 +287,19 @@ package pxc_tb_page_pkg;
       out_lane = 5;
       out_slot = w;
     end
+  endfunction
+
+  // A damaged page on which CONNECT (0, 1) to (1, 2) runs an x-y chain with
+  // x = 0 and y = 1 that never ends. Middle 0 carries two connections from
+  // input slot 0, to (0, 2) and (4, 0), and middle 1 reads input slot 0 for
+  // (5, 0), so from word 0 the search always finds word 0 again.
+  function automatic void build_loop(connection_page page);
+    page.clear();
+    for (int m = 2; m < MIDDLES; m++) page.place(m, 1, m, 2, m);
+    page.place(1, 1, 1, 3, 1);
+    page.place(6, 0, 0, 2, 0);
+    page.place(6, 0, 4, 0, 0);
+    page.place(7, 0, 5, 0, 1);
   endfunction
 
   // c1 (1, 2) to (1, 0) on middle 0, c2 (1, 1) to (0, 3) on middle 1, and

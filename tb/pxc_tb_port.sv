@@ -16,10 +16,12 @@ interface pxc_tb_port (input logic mgmt_clk);
   logic [31:0] reg_rdata;
   logic        mgmt_rst_n = 1'b0;
 
-  int     ack_limit     = 400;
-  longint request_cycle = 0;
-  longint ack_cycle     = 0;
-  int     accesses      = 0;
+  int      ack_limit     = 400;
+  longint  request_cycle = 0;
+  longint  ack_cycle     = 0;
+  realtime request_time  = 0.0;
+  realtime ack_time      = 0.0;
+  int      accesses      = 0;
 
   // ==========================================================================
   // Handshake monitor
@@ -80,6 +82,7 @@ interface pxc_tb_port (input logic mgmt_clk);
     reg_wdata     = data;
     reg_req       = 1'b1;
     request_cycle = now_cycle;
+    request_time  = $realtime;
   endtask
 
   task automatic finish_access(output logic [31:0] rdata);
@@ -105,6 +108,7 @@ interface pxc_tb_port (input logic mgmt_clk);
     end while (reg_ack !== 1'b1);
     rdata = reg_rdata;
     ack_cycle = now_cycle;
+    ack_time = $realtime;
     ok = 1'b1;
     if (reg_we && rdata !== 32'h0) begin
       fail($sformatf("reg_rdata 0x%08h on the acknowledge of a write to 0x%03h", rdata, reg_addr));

@@ -229,6 +229,68 @@ module pxc_tb_runs_control;
     expect_equal("STATUS.ACTIVE after COMMITs that failed", 32'(value[STATUS_ACTIVE]), 32'(pxc_tb.active_bit));
     pxc_tb.port.read(ADDR_MULTIFRAME, value);
     expect_equal("MULTIFRAME swap field after COMMITs that failed", 32'(value[31:16]), 32'(pxc_tb.last_swap));
+
+    commit_far_ahead();
+  endtask
+
+  // ==========================================================================
+  // COMMIT with AT far ahead
+  // ==========================================================================
+
+  // Core reset, one connection on the standby page so that a swap shows in
+  // the data, and a lock. The count is then in multiframe 0.
+  task automatic fresh_lock(input int variant);
+    logic [31:0] value;
+    result_t     r;
+    pxc_tb.core_reset(20);
+    pxc_tb.active_bit = 1'b0;
+    pxc_tb.last_swap = 0;
+    pxc_tb.connect(variant % LANES, 10, 3, 20, r);
+    pxc_tb.lock_soon();
+    pxc_tb.port.status(value);
+    expect_equal("STATUS after a core reset and a lock", value & 32'h1F, 32'h1);
+  endtask
+
+  // Just after the decision point of multiframe mf the COMMIT must still
+  // be waiting, with the old page active
+  task automatic expect_still_pending(input int mf, input int target);
+    logic [31:0] value;
+    string       what = $sformatf("after decision point %0d with a COMMIT AT multiframe %0d", mf, target);
+    pxc_tb.lanes.wait_until(pxc_tb.lanes.decision_cycle(mf) + 3 * SLOTS + LATENCY);
+    pxc_tb.port.status(value);
+    expect_equal({"STATUS ", what}, value & 32'h1F, 32'h5);
+    pxc_tb.port.read(ADDR_MULTIFRAME, value);
+    expect_equal({"MULTIFRAME ", what}, value, 32'(mf));
+  endtask
+
+  // The target is the next multiframe plus one power of two, so that it
+  // would fall due at once if that bit were lost
+  task automatic commit_far_ahead();
+    logic [31:0] value;
+    int          swap_mf;
+
+    // Multiframe 3 covers bits 0 and 1, and then swaps
+    fresh_lock(0);
+    pxc_tb.port.write(ADDR_COMMAND, pxc_tb.port.command_word(OP_COMMIT, 1'b1, 3));
+    pxc_tb.scoreboard.expect_swap(pxc_tb.standby_page, 3, 3);
+    pxc_tb.port.expect_errors(32'h0, "COMMIT AT multiframe 3");
+    expect_still_pending(1, 3);
+    expect_still_pending(2, 3);
+    pxc_tb.wait_swap(3, 3, swap_mf);
+    pxc_tb.confirm_swap(swap_mf);
+
+    // Bits 2 to 14, each dropped by the core reset of the next trial
+    for (int k = 2; k < 15; k++) begin
+      int target = 1 + (1 << k);
+      fresh_lock(k);
+      pxc_tb.port.write(ADDR_COMMAND, pxc_tb.port.command_word(OP_COMMIT, 1'b1, target));
+      pxc_tb.port.expect_errors(32'h0, $sformatf("COMMIT AT multiframe %0d", target));
+      expect_still_pending(1, target);
+    end
+    pxc_tb.core_reset(20);
+    pxc_tb.port.status(value);
+    expect_equal("STATUS after a core reset drops a COMMIT", value & 32'h1F, 32'h0);
+    pxc_tb.port.check(ADDR_MULTIFRAME, 32'h0, "MULTIFRAME after a core reset drops a COMMIT");
   endtask
 
   // ==========================================================================

@@ -222,6 +222,42 @@ module pxc_tb_runs_map;
     end
     pxc_tb.compare_page(PAGE_STANDBY, pxc_tb.standby_page, "chain");
     pxc_tb.commit_and_swap(swap_mf);
+
+    damaged_connect();
+  endtask
+
+  // A CONNECT on a damaged page must end within about 6,000 cycles. The
+  // limit adds a tenth to that.
+  localparam int DAMAGED_LIMIT = 6_600;
+
+  // The chain on this page never ends by itself, so the engine cuts it after
+  // 64 input steps and the moves saturate. The page is undefined afterwards
+  // and is not read back.
+  task automatic damaged_connect();
+    connection_page page = new();
+    logic [31:0]    value;
+    longint         start;
+    result_t        expected;
+    string          what = "CONNECT (0, 1) to (1, 2) on a damaged page";
+
+    build_loop(page);
+    pxc_tb.load_standby(page);
+    pxc_tb.port.write(ADDR_ARGUMENT, pxc_tb.port.argument(0, 1, 1, 2));
+    pxc_tb.port.write(ADDR_COMMAND, pxc_tb.port.command_word(OP_CONNECT));
+    start = pxc_tb.port.request_cycle;
+
+    pxc_tb.align_request(start + DAMAGED_LIMIT);
+    pxc_tb.port.status(value);
+    if (value[STATUS_BUSY]) begin
+      fail($sformatf("%s still BUSY %0d cycles after the request", what, pxc_tb.port.request_cycle - start));
+      pxc_tb.port.wait_idle();
+    end
+
+    // The middle of the new connection is left open
+    expected = '{CONNECT_OK, 1'b1, 0, 1, 0, 127};
+    pxc_tb.port.read(ADDR_RESULT, value);
+    expect_equal({"RESULT of ", what}, value & 32'hFF00_03FF, result_word(expected));
+    pxc_tb.port.expect_errors(32'h0, what);
   endtask
 
   // ==========================================================================
@@ -257,6 +293,43 @@ module pxc_tb_runs_map;
     pxc_tb.lookup(3, 17, PAGE_STANDBY);
     pxc_tb.lookup(12, 17, PAGE_STANDBY);
     pxc_tb.port.expect_errors(32'h0, "lookup_active");
+
+    idle_under_full_map();
+  endtask
+
+  // ==========================================================================
+  // Idle frames under a full map
+  // ==========================================================================
+
+  // Strobes move late for good, one frame ahead: a frame relock
+  task automatic relock_late(input int shift);
+    longint next = pxc_tb.lanes.predict_cycle(pxc_tb.lanes.multiframe, pxc_tb.lanes.period + 2, 0);
+    int     relocks = pxc_tb.lanes.relocks;
+    pxc_tb.lanes.wait_until(next - SLOTS + 4);
+    pxc_tb.lanes.frame_phase = pxc_tb.lanes.floor_mod(pxc_tb.lanes.frame_phase + shift, SLOTS);
+    pxc_tb.lanes.wait_until(next + shift + 3 * SLOTS);
+    if (pxc_tb.lanes.relocks != relocks + 1) fail("bench: the late strobes did not relock the model");
+  endtask
+
+  // Every egress lane reads every middle somewhere in this map, so a word
+  // let through in an idle frame shows on any lane. The frames with the
+  // relock pending and the first frame at the relock must be all zero.
+  task automatic idle_under_full_map();
+    connection_page rotated = new();
+    longint         idle_before;
+    int             swap_mf;
+
+    build_rotated(rotated, 9);
+    pxc_tb.load_standby(rotated);
+    pxc_tb.commit_and_swap(swap_mf);
+
+    idle_before = pxc_tb.scoreboard.idle_cycles;
+    relock_late(20);
+    pxc_tb.port.expect_errors(32'h1 << ERR_RELOCKED, "frame relock under a full map");
+    if (pxc_tb.scoreboard.idle_cycles - idle_before < 2 * SLOTS) begin
+      fail($sformatf("bench: only %0d idle egress cycles around the relock",
+                     pxc_tb.scoreboard.idle_cycles - idle_before));
+    end
   endtask
 
 endmodule

@@ -169,6 +169,117 @@ module pxc_tb_runs_reset;
     end
     pxc_tb.lock_soon();
     pxc_tb.lanes.wait_cycles(4 * SLOTS);
+
+    release_with_scan_mode();
+  endtask
+
+  // ==========================================================================
+  // Reset release with the scan bypass
+  // ==========================================================================
+
+  // Cycles from the rise of rst_n to slot 0 of the first frame that can be
+  // switched, and the cycles by which the scan bypass shortens it
+  localparam int FIRST_SWITCHED = 71;
+  localparam int BYPASS_GAIN    = 2;
+
+  // scan_mode changes only while rst_n is low. rst_n then rises a quarter
+  // period after a clk edge, so the next edge is the first to see it high,
+  // and the cycle of that edge is the release.
+  task automatic reset_in_mode(input bit scan, output longint rise);
+    pxc_tb.lanes.rst_n = 1'b0;
+    pxc_tb.core_reset_model();
+    pxc_tb.lanes.wait_cycles(4);
+    pxc_tb.scan_mode = scan;
+    pxc_tb.lanes.wait_cycles(12);
+    #(pxc_tb.period_ns / 4.0);
+    rise = now_cycle + 1;
+    pxc_tb.lanes.rst_n = 1'b1;
+  endtask
+
+  // The lock strobe comes offset cycles after the release, and the frame
+  // after the lock frame is switched or idle
+  task automatic release_trial(input bit scan, input int offset, output bit switched);
+    longint rise;
+    longint first;
+    reset_in_mode(scan, rise);
+    pxc_tb.lanes.lock_at(rise + offset);
+    first = rise + offset + SLOTS;
+    pxc_tb.lanes.wait_until(first + LATENCY);
+    switched = (pxc_tb.lanes.out_fs === 1'b1);
+    pxc_tb.lanes.wait_until(first + LATENCY + SLOTS + 4);
+  endtask
+
+  // Binary search for the first lock offset whose next frame is switched
+  task automatic release_threshold(input bit scan, output int first_switched);
+    int early = 0;
+    int late  = 16;
+    bit switched;
+    release_trial(scan, early, switched);
+    if (switched) fail($sformatf("frame at %0d cycles after the release switched", early + SLOTS));
+    release_trial(scan, late, switched);
+    if (!switched) fail($sformatf("frame at %0d cycles after the release not switched", late + SLOTS));
+    while (late - early > 1) begin
+      int middle = (early + late) / 2;
+      release_trial(scan, middle, switched);
+      if (switched) late = middle;
+      else early = middle;
+    end
+    first_switched = late + SLOTS;
+    note($sformatf("scan_mode %0d: first switched frame starts %0d cycles after rst_n rises", scan, first_switched));
+  endtask
+
+  // Time from a request raised at the release of mgmt_rst_n to its
+  // acknowledge. scan_mode changes while mgmt_rst_n is low, and the core
+  // side of the bypass select has both inputs high.
+  task automatic mgmt_release_latency(input bit scan, output realtime latency);
+    logic [31:0] value;
+    @(negedge pxc_tb.mgmt_clk);
+    pxc_tb.port.mgmt_rst_n = 1'b0;
+    pxc_tb.port.reg_req = 1'b0;
+    repeat (2) @(negedge pxc_tb.mgmt_clk);
+    pxc_tb.scan_mode = scan;
+    mgmt_reset_pulse(3);
+    pxc_tb.port.drive(1'b0, ADDR_ID, 32'h0);
+    pxc_tb.port.finish_access(value);
+    expect_equal("ID read from the release of mgmt_rst_n", value, ID_VALUE);
+    latency = pxc_tb.port.ack_time - pxc_tb.port.request_time;
+    note($sformatf("scan_mode %0d: ID read from the management release acknowledged after %0.1f ns", scan, latency));
+  endtask
+
+  task automatic release_with_scan_mode();
+    int      func_first;
+    int      scan_first;
+    longint  rise;
+    realtime func_latency;
+    realtime scan_latency;
+    realtime gain;
+    realtime tolerance;
+
+    // Core domain
+    pxc_tb.lanes.open_release = 1'b1;
+    release_threshold(1'b0, func_first);
+    release_threshold(1'b1, scan_first);
+    expect_equal("cycles from rst_n to the first switched frame", 32'(func_first), 32'(FIRST_SWITCHED));
+    expect_equal("cycles from rst_n to the first switched frame with scan_mode high", 32'(scan_first),
+                 32'(func_first - BYPASS_GAIN));
+    pxc_tb.lanes.open_release = 1'b0;
+    reset_in_mode(1'b0, rise);
+    pxc_tb.lock_soon();
+
+    // Management domain. The gain is exact when 10 ns is a whole number of
+    // clk periods, and otherwise the core may see the request one
+    // management cycle apart.
+    mgmt_release_latency(1'b0, func_latency);
+    mgmt_release_latency(1'b1, scan_latency);
+    pxc_tb.scan_mode = 1'b0;
+    gain = func_latency - scan_latency;
+    tolerance = (10.0 / pxc_tb.period_ns == $floor(10.0 / pxc_tb.period_ns)) ? 0.01 : 10.01;
+    if (gain < 20.0 - tolerance || gain > 20.0 + tolerance) begin
+      fail($sformatf("scan_mode high shortens the first access after mgmt_rst_n by %0.1f ns, not two management cycles",
+                     gain));
+    end
+    pxc_tb.port.expect_errors(32'h0, "reset release with scan_mode");
+    pxc_tb.lanes.wait_cycles(4 * SLOTS);
   endtask
 
   // ==========================================================================
