@@ -17,4 +17,5 @@ Run    Commit      Stage         WNS      TNS      Hold     Overflow  DRC    Are
 0002   800fa23     placement     +224     0        n/a      n/a       n/a    7,328      ``0002_first_placement.rst``
 0003   f4b9aa3     RTL checks    n/a      n/a      n/a      n/a       n/a    n/a        ``0003_mutant_baseline.rst``
 0004   9ea5412     placement     +172     0        n/a      n/a       n/a    7,121      ``0004_clean_checkout.rst``
+0005   aaf3e37     RTL checks    n/a      n/a      n/a      n/a       n/a    n/a        ``0005_mutant_survivors.rst``
 =====  ==========  ============  =======  =======  =======  ========  =====  =========  ===========================

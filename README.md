@@ -35,8 +35,8 @@ gives.
 | Utilization at floorplan | 46% | 46.0% (48.3% placed) | run 0004 |
 | Aspect ratio | about 2:1 | 2.01 (247.5 x 123.1 um core) | run 0004 |
 | Static IR drop | at most 2.5% per rail | estimate 1.71% VDD, 1.47% VSS (flow estimate, not sign-off) | run 0004 |
-| Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 15 of 20 | run 0003 |
-| RTL coverage | 90% lines and branches | 99.0%, 98.1% | run 0003 |
+| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 16 of 20 | run 0005 |
+| RTL coverage | 90% lines and branches | 99.0%, 98.4% | run 0005 |
 
 Open items stand in `signoff/pending` and `tb/pending`.
 
