@@ -93,7 +93,7 @@ The findings are listed in the table below. Bench runs are named by their
      - serious
      - Every gate enable includes the synchronized reset and any pending
        handshake.
-     - bench run ``core_reset``; four-state simulation (open)
+     - bench run ``core_reset``; four-state simulation (``make four-state``)
    * - 10
      - A COMMIT just before the multiframe boundary writes slots with the
        old ``in_sel`` and reads them with the new ``rd_addr``.
@@ -114,13 +114,14 @@ The findings are listed in the table below. Bench runs are named by their
      - Region widths derived from the synthesized area and channel pin
        counts, every third M7 track reserved, aspect ratio free within 1.8 to
        2.2.
-     - floorplan and first placement records in ``runs/``; floorplan check
+     - runs 0002 and 0004; the floorplan check in CI
    * - 13
      - Sign-off adds macro power to the views' own clock-pin energy.
      - serious
      - The stated figures stay as added power, and the grid is sized for
        about 8.4 mA per middle memory and 7.7 mA per connection macro.
-     - sign-off power and IR at the first full pass (open)
+     - flow estimate in run 0004 (1.71%); sign-off power and IR at the
+       first full pass (open)
    * - 14
      - The middle band is narrowest where both connection macros share a
        column.
@@ -131,7 +132,8 @@ The findings are listed in the table below. Bench runs are named by their
      - RD to EGR and XI to TS are longer than first budgeted.
      - minor
      - Budgets corrected, both within 1 ns by estimate.
-     - placed timing at SS in ``runs/``
+     - placed timing at SS in runs 0002 and 0004 (ideal clocks); the bus
+       plan from the routed layout (open)
    * - 16
      - Two slices that receive COMMIT one cycle either side of the decision
        swap 16,384 cycles apart, so the halves of a 128-bit word come from
