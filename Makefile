@@ -19,7 +19,7 @@ export QT_QPA_PLATFORM = offscreen
 SETTINGS := flow/settings.tcl
 SDC      := constraints/pendant_xc.sdc
 
-.PHONY: ci model-test four-state four-state-bad all synth floorplan pdn global_place scan place ir ci-flow check-floorplan \
+.PHONY: ci model-test four-state four-state-bad scan-shift scan-shift-bad all synth floorplan pdn global_place scan place ir ci-flow check-floorplan \
         check-floorplan-bad clean-flow FORCE
 .DELETE_ON_ERROR:
 
@@ -119,7 +119,7 @@ SIGNOFF_CONFIG := signoff/pendant_xc.toml
 
 # CI runs the sign-off groups that need only the sources, the flow with its
 # own checks, and sign-off's early run on the stitched placement.
-ci: model-test four-state four-state-bad ci-flow check-floorplan-bad
+ci: model-test four-state four-state-bad ci-flow check-floorplan-bad scan-shift scan-shift-bad
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/ci_function
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/scan.odb -j $(THREADS) --out build/signoff/ci_early
 
@@ -182,11 +182,60 @@ four-state-bad: $(FOUR_STATE_DIR)/four_state.vvp
 	  echo "four-state check failed without reset, as it must"; \
 	else echo "four-state check passed without reset"; exit 1; fi
 
+# Scan shift simulation in Icarus of the netlist written from SCAN_DB: every
+# chain of the chain report returns its pattern after exactly its length.
+# The second target bypasses one flop of chain 7 and must see that chain
+# come out one flop short.
+SCAN_DB        ?= $(FLOW_DIR)/scan.odb
+SCAN_SHIFT_DIR := build/scan_shift
+
+scan-shift: $(SCAN_DB) $(FLOW_DIR)/scan.odb
+	OPENROAD=$(OPENROAD) scripts/scan_shift/run_scan_shift.sh \
+	  $(SCAN_DB) $(FLOW_DIR)/scan_chains.rpt $(SCAN_SHIFT_DIR)
+
+scan-shift-bad: $(SCAN_DB) $(FLOW_DIR)/scan.odb
+	@OPENROAD=$(OPENROAD) scripts/scan_shift/run_scan_shift.sh --cut 7 \
+	  $(SCAN_DB) $(FLOW_DIR)/scan_chains.rpt $(SCAN_SHIFT_DIR)/cut
+
 # ==========================================================================
 # Later stages
 # ==========================================================================
 
 # Clock tree, routing and the final views follow place.odb.
+
+CLOSURE := flow/closure.tcl
+
+cts: $(FLOW_DIR)/cts.odb
+route: $(FLOW_DIR)/route.odb
+final: $(FLOW_DIR)/final.gds
+
+$(FLOW_DIR)/cts.stamp: $(FLOW_DIR)/place.odb flow/cts.tcl $(SETTINGS) $(CLOSURE) $(SDC) FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+$(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.stamp
+	$(call run_openroad,cts)
+
+# Global route stops on congestion, or on slack below the floor of
+# flow/closure.tcl, before the long detailed route.
+$(FLOW_DIR)/grt.stamp: $(FLOW_DIR)/cts.odb flow/global_route.tcl $(SETTINGS) $(CLOSURE) $(SDC) FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+$(FLOW_DIR)/grt.odb: $(FLOW_DIR)/grt.stamp
+	$(call run_openroad,global_route)
+
+$(FLOW_DIR)/route.stamp: $(FLOW_DIR)/grt.odb flow/detail_route.tcl $(SETTINGS) $(CLOSURE) $(SDC) FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+$(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.stamp
+	$(call run_openroad,detail_route)
+
+$(FLOW_DIR)/final.stamp: $(FLOW_DIR)/route.odb flow/final.tcl $(SETTINGS) $(CLOSURE) $(SDC) FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.stamp
+	$(call run_openroad,final)
+
+$(FLOW_DIR)/final.odb $(FLOW_DIR)/final.v $(FLOW_DIR)/final.def: $(FLOW_DIR)/final.gds ;
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
