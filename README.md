@@ -37,6 +37,8 @@ gives.
 | Static IR drop | at most 2.5% per rail | estimate 1.71% VDD, 1.47% VSS (flow estimate, not sign-off) | run 0004 |
 | Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 16 of 20 | run 0005 |
 | RTL coverage | 90% lines and branches | 99.0%, 98.4% | run 0005 |
+| Scan chains | 16 (15 core, 1 management), none across a domain | 16 of 16 shift correctly | run 0006 |
+| Control outputs after reset | never unknown | none unknown in four-state simulation | `make four-state` |
 
 Open items stand in `signoff/pending` and `tb/pending`.
 
@@ -46,11 +48,13 @@ The test command, which `.ci/run` calls:
 
     make ci
 
-It runs the reference model's tests, the sign-off checks `lock`, `design`,
-`bench` and `mutants`, the flow through global placement and scan stitching
-with its own checks (unconstrained endpoints, unmatched constraints, macro
-legality, supply connections, floorplan and scan targets), and the sign-off
-command's early check on the placed database.
+It runs the reference model's tests, the four-state reset simulation, the
+flow through global placement and scan stitching with its own checks
+(unconstrained endpoints, unmatched constraints, macro legality, supply
+connections, floorplan and scan targets), the scan shift simulation, the
+sign-off checks `lock`, `design`, `bench` and `mutants`, and the sign-off
+command's early check on the placed database. Each own check also runs once
+on a bad input and must fail there. It takes about 20 minutes on 8 threads.
 
 `make place` rebuilds synthesis, floorplan, power grid, scan and placement
 from a clean checkout into `build/flow/`.
