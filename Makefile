@@ -122,6 +122,7 @@ SIGNOFF_CONFIG := signoff/pendant_xc.toml
 ci: model-test four-state four-state-bad ci-flow check-floorplan-bad scan-shift scan-shift-bad
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/ci_function
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/scan.odb -j $(THREADS) --out build/signoff/ci_early
+	signoff run $(SIGNOFF_CONFIG) -D stage=scan --only size,structure,crossings -j $(THREADS) --out build/signoff/ci_logic
 
 model-test:
 	$(PYTHON) -m pytest -q tests

@@ -6,9 +6,14 @@ include  = "signoff/pendant_xc.limits.toml"
 design   = "design.json"
 patience = 4
 
+# The database that layout and timing checks read; place or cts during
+# closure work, final at sign-off.
+[vars]
+stage = "final"
+
 [files]
 synth = "build/flow/synth.v"
-odb   = "build/flow/final.odb"
+odb   = "build/flow/$stage.odb"
 gds   = "build/flow/final.gds"
 
 # ----------------------------------------------------------------------------
@@ -34,3 +39,36 @@ model = ["macros/fakeregfile_128x64.sv"]
 [[macro]]
 name  = "fakeram7_64x256"
 model = ["macros/fakeram7_64x256.sv"]
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["request", "core_ack"]
+reason = "register port handshake, each level through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_reset_sync.first_stage", "u_core_reset_sync.second_stage"]
+modes  = ["func"]
+reason = "core reset, asserted asynchronously and released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["mgmt_rst_n"]
+to     = ["u_mgmt_reset_sync.first_stage", "u_mgmt_reset_sync.second_stage"]
+modes  = ["func"]
+reason = "management reset, asserted asynchronously and released through its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["held_write", "held_address", "held_write_data"]
+reason = "request fields, held stable from the request until the acknowledge and taken once the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["core_read_data"]
+reason = "read data, held by the core until its acknowledge falls and taken once the synchronized acknowledge is seen"
