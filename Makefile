@@ -206,6 +206,8 @@ scan-shift-bad: $(SCAN_DB) $(FLOW_DIR)/scan.odb
 
 CLOSURE := flow/closure.tcl
 
+.PHONY: cts route final check-route
+
 cts: $(FLOW_DIR)/cts.odb
 route: $(FLOW_DIR)/route.odb
 final: $(FLOW_DIR)/final.gds
@@ -237,6 +239,11 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.stamp
 	$(call run_openroad,final)
 
 $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.v $(FLOW_DIR)/final.def: $(FLOW_DIR)/final.gds ;
+
+# The floorplan targets on the routed database, wires and vias included.
+check-route: $(FLOW_DIR)/floorplan.odb $(FLOW_DIR)/route.odb
+	$(OPENROAD) -python -exit scripts/check_floorplan.py \
+	  --floorplan $(FLOW_DIR)/floorplan.odb --placed $(FLOW_DIR)/route.odb --settings $(SETTINGS)
 
 clean-flow:
 	rm -rf $(FLOW_DIR)

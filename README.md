@@ -18,15 +18,15 @@ holds the review findings and the runs that cover them.
 
 ## Status
 
-The design is not signed off. It has been taken through placement only: no
-clock tree, routing, GDS or whole sign-off run exists yet. The figures below
+The design is not signed off. It has been taken through clock tree and
+global route; no detailed route, GDS or whole sign-off run exists yet. The figures below
 come from the runs named beside them, on the commit that each run record
 gives.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.0 GHz, setup slack >= 0 | +172 ps placed, ideal clocks | run 0004 |
-| Hold at FF | >= 0 | not yet measured | |
+| Core clock at SS, 0.63 V, 100 C | 1.0 GHz, setup slack >= 0 | +172 ps placed with ideal clocks (run 0004), +128 ps after clock tree and global route (run 0007) | runs 0004, 0007 |
+| Hold at SS and FF | >= 0 | +7.5 ps and +5.0 ps after global route, flow's own analysis | run 0007 |
 | Throughput | 1,024 Gb/s | 1,024 Gb/s | bench `workload` |
 | Frame latency | 64 + at most 11 cycles, equal on all lanes | 69 cycles, spread 0 | bench `workload` |
 | Middle memories | 16 (up to 17) | 16 | run 0001 |
@@ -40,7 +40,15 @@ gives.
 | Scan chains | 16 (15 core, 1 management), none across a domain | 16 of 16 shift correctly | run 0006 |
 | Control outputs after reset | never unknown | none unknown in four-state simulation | `make four-state` |
 
-Open items stand in `signoff/pending` and `tb/pending`.
+### Closed and open
+
+As of commit 32d20db these are closed: the specification and review table,
+the reference model, the full-size RTL at 16 middles, the testbench with its
+ten runs, the constraints of both modes, the flow through placement with scan
+stitching, and the checks that CI runs. The clock tree and global route have
+run with no overflow and positive setup and hold at both corners (run 0007),
+but detailed routing, the final views, GDS and a whole sign-off run are
+open. Open items stand in `signoff/pending`.
 
 ## Test
 
