@@ -56,3 +56,7 @@ band, the crossbar regions and the pair channels as the busiest areas.
 Detailed routing had 37,554 violations after its first pass and 9,527 after
 the second. This record stops there, since the detailed route, the final
 stage and a whole sign-off run had not finished when it was written.
+
+The stage scripts were edited after these runs, and commit e3f97ed holds the
+later versions, so the figures above must be repeated with the committed
+scripts before they are relied on.
