@@ -41,6 +41,16 @@ name  = "fakeram7_64x256"
 model = ["macros/fakeram7_64x256.sv"]
 
 # ----------------------------------------------------------------------------
+# Scan added by the flow
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops and the 16 chains are added after synthesis, so netlists are compared in functional mode"
+
+# ----------------------------------------------------------------------------
 # Clock-domain crossings
 # ----------------------------------------------------------------------------
 

@@ -69,7 +69,9 @@ module pxc_tb;
   pxc_tb_runs_timing  runs_timing ();
   pxc_tb_runs_reset   runs_reset ();
 
-  always @(posedge clk) begin
+  // Sampled at the falling edge, so that a scan_mode change made at a rising
+  // edge has reached scan_out through the netlist's gates.
+  always @(negedge clk) begin
     if (scoreboard.checking && scan_mode === 1'b0 && scan_out !== 16'h0) begin
       fail($sformatf("scan_out 0x%04h with scan_mode low", scan_out));
     end
