@@ -20,4 +20,5 @@ Run    Commit      Stage         WNS      TNS      Hold     Overflow  DRC    Are
 0005   aaf3e37     RTL checks    n/a      n/a      n/a      n/a       n/a    n/a        ``0005_mutant_survivors.rst``
 0006   6ca7f50     scan shift    n/a      n/a      n/a      n/a       n/a    n/a        ``0006_scan_shift.rst``
 0007   f4b9aa3     global route  +128     0        +5.0     0         n/a    n/a        ``0007_clock_tree_and_global_route.rst``
+0008   e87359f     netlist       n/a      n/a      n/a      n/a       n/a    n/a        ``0008_netlist_checks.rst``
 =====  ==========  ============  =======  =======  =======  ========  =====  =========  ===========================

@@ -39,6 +39,7 @@ gives.
 | RTL coverage | 90% lines and branches | 99.0%, 98.4% | run 0005 |
 | Scan chains | 16 (15 core, 1 management), none across a domain | 16 of 16 shift correctly | run 0006 |
 | Control outputs after reset | never unknown | none unknown in four-state simulation | `make four-state` |
+| Equivalence and gate simulation | pass | equiv, rtl and gatesim pass on the placed netlist | run 0008 |
 
 ### Closed and open
 
