@@ -53,9 +53,27 @@ sign-off holds ``scan_en`` low by case analysis, where that path does not exist.
 The congestion map (``grt_congestion.png`` in the build) shows the middle
 band, the crossbar regions and the pair channels as the busiest areas.
 
-Detailed routing had 37,554 violations after its first pass and 9,527 after
-the second. This record stops there, since the detailed route, the final
-stage and a whole sign-off run had not finished when it was written.
+Detailed routing (``flow/detail_route.tcl`` as it stood before commit
+e3f97ed, 8 threads) had 37,554 violations after its first pass and 9,527
+after the second, and ended with none after 1 h 31 min (11 h 22 min of CPU,
+26.5 GB peak):
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 0.
+   Total wire length = 850668 um.
+   Total wire length on LAYER M2 = 135015 um.
+   Total wire length on LAYER M3 = 231389 um.
+   Total wire length on LAYER M4 = 194974 um.
+   Total wire length on LAYER M5 = 137051 um.
+   Total wire length on LAYER M6 = 137070 um.
+   Total wire length on LAYER M7 = 15165 um.
+   Total number of vias = 872095.
+   [INFO DRT-0198] Complete detail routing.
+
+No signal wire was routed above M7. The final stage (fill, views and GDS),
+routed timing, the M7 reservation check on the routed wires and a whole
+sign-off run had not been made when this record was written.
 
 The stage scripts were edited after these runs, and commit e3f97ed holds the
 later versions, so the figures above must be repeated with the committed

@@ -19,6 +19,6 @@ Run    Commit      Stage         WNS      TNS      Hold     Overflow  DRC    Are
 0004   9ea5412     placement     +172     0        n/a      n/a       n/a    7,121      ``0004_clean_checkout.rst``
 0005   aaf3e37     RTL checks    n/a      n/a      n/a      n/a       n/a    n/a        ``0005_mutant_survivors.rst``
 0006   6ca7f50     scan shift    n/a      n/a      n/a      n/a       n/a    n/a        ``0006_scan_shift.rst``
-0007   f4b9aa3     global route  +128     0        +5.0     0         n/a    n/a        ``0007_clock_tree_and_global_route.rst``
+0007   f4b9aa3     detail route  +128     0        +5.0     0         0      n/a        ``0007_clock_tree_and_global_route.rst``
 0008   e87359f     netlist       n/a      n/a      n/a      n/a       n/a    n/a        ``0008_netlist_checks.rst``
 =====  ==========  ============  =======  =======  =======  ========  =====  =========  ===========================

@@ -18,8 +18,9 @@ holds the review findings and the runs that cover them.
 
 ## Status
 
-The design is not signed off. It has been taken through clock tree and
-global route; no detailed route, GDS or whole sign-off run exists yet. The figures below
+The design is not signed off. It has been taken through clock tree, global
+route and a detailed route that ended with no violations (run 0007); no
+final views, GDS or whole sign-off run exist yet. The figures below
 come from the runs named beside them, on the commit that each run record
 gives.
 
@@ -47,9 +48,9 @@ As of commit 32d20db these are closed: the specification and review table,
 the reference model, the full-size RTL at 16 middles, the testbench with its
 ten runs, the constraints of both modes, the flow through placement with scan
 stitching, and the checks that CI runs. The clock tree and global route have
-run with no overflow and positive setup and hold at both corners (run 0007),
-but detailed routing, the final views, GDS and a whole sign-off run are
-open. Open items stand in `signoff/pending`.
+run with no overflow and positive setup and hold at both corners, and
+detailed routing ended with no violations (run 0007), but routed timing,
+the final views, GDS and a whole sign-off run are open. Open items stand in `signoff/pending`.
 
 ## Test
 
