@@ -29,15 +29,25 @@ set macro_clock_late  15
 set clock_wire_layer  M5
 set hold_margin       5
 
+# Extracted routes moved the memory inputs' hold by up to 9 ps and the
+# slew of long nets by up to 16% from their global-route estimates, so
+# the repair at global route keeps these margins.
+set route_hold_margin 10
+set route_slew_margin 20
+
 # ==========================================================================
 # Routing
 # ==========================================================================
 
 set clock_layers      M4-M7
 set layer_adjustment  0.25
-set fill_cells        {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R
-                       DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R
-                       DECAPx10_ASAP7_75t_R}
+# Fill needs a filler of each implant that the rows hold.
+set fill_cells {}
+foreach tag {L R SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_$tag
+  }
+}
 set rcx_rules         $platform/rcx_patterns.rules
 
 # Global route stops the flow below this slack (ps) at any corner.

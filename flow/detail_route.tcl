@@ -22,13 +22,28 @@ set_routing_layers -signal [join $signal_layers -] -clock $clock_layers
 set drc_file $out_dir/route_drc.rpt
 detailed_route -output_drc $drc_file -verbose 1
 
+# The routed database is kept before fill, so that a failure in the steps
+# below does not cost the routing.
+write_db $out_dir/route_unfilled.odb
+
+# The router's own markers, from the database and from its report; a
+# report that holds text but no marker that can be read stops the stage.
 proc marker_count {file} {
-  if {![file exists $file]} {
-    return 0
+  global block
+  set count 0
+  set category [$block findMarkerCategory DRC]
+  if {$category ne "NULL"} {
+    set count [$category getMarkerCount]
   }
-  set channel [open $file]
-  set count [regexp -all {violation type} [read $channel]]
-  close $channel
+  if {[file exists $file] && [file size $file]} {
+    set channel [open $file]
+    set listed [regexp -all {violation type} [read $channel]]
+    close $channel
+    if {!$listed} {
+      error "$file holds no marker in the expected form"
+    }
+    set count [expr {max($count, $listed)}]
+  }
   return $count
 }
 set markers [marker_count $drc_file]

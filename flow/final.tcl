@@ -72,7 +72,8 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 report_closure $out_dir/final.rpt "Final layout, extracted parasitics, test pins free"
 
-# The sign-off modes hold the test pins; func is repeated here that way.
+# Sign-off holds the test pins in each mode, so func is reported that way
+# too.
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_in[*]]
@@ -80,5 +81,7 @@ set channel [open $out_dir/final.rpt a]
 puts $channel "\nSlack in ps, func"
 report_slack_table $channel
 close $channel
+report_checks -path_delay max -scenes ss -fields {slew cap fanout} -digits 1 >> $out_dir/final.rpt
+report_checks -path_delay min -scenes ff -fields {slew cap fanout} -digits 1 >> $out_dir/final.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $out_dir/final.rpt
 report_clock_min_period >> $out_dir/final.rpt

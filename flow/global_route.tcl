@@ -47,14 +47,14 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 report_closure $out_dir/grt_pre_repair.rpt "Global route before repair"
 
-repair_design
+repair_design -slew_margin $route_slew_margin
 global_route -start_incremental
 detailed_placement
 route_or_stop -end_incremental
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $route_hold_margin
 global_route -start_incremental
 detailed_placement
 route_or_stop -end_incremental
