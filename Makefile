@@ -206,10 +206,11 @@ scan-shift-bad: $(SCAN_DB) $(FLOW_DIR)/scan.odb
 
 CLOSURE := flow/closure.tcl
 
-.PHONY: cts route final check-route
+.PHONY: cts route eco final check-route
 
 cts: $(FLOW_DIR)/cts.odb
 route: $(FLOW_DIR)/route.odb
+eco: $(FLOW_DIR)/eco.odb
 final: $(FLOW_DIR)/final.gds
 
 $(FLOW_DIR)/cts.stamp: $(FLOW_DIR)/place.odb flow/cts.tcl $(SETTINGS) $(CLOSURE) $(SDC) FORCE
@@ -232,7 +233,15 @@ $(FLOW_DIR)/route.stamp: $(FLOW_DIR)/grt.odb flow/detail_route.tcl $(SETTINGS) $
 $(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.stamp
 	$(call run_openroad,detail_route)
 
-$(FLOW_DIR)/final.stamp: $(FLOW_DIR)/route.odb flow/final.tcl $(SETTINGS) $(CLOSURE) $(SDC) FORCE
+# Slew, hold or setup misses left on the routed database are repaired in
+# place; a clean route passes through unchanged.
+$(FLOW_DIR)/eco.stamp: $(FLOW_DIR)/route.odb flow/eco.tcl $(SETTINGS) $(CLOSURE) $(SDC) FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+$(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.stamp
+	$(call run_openroad,eco)
+
+$(FLOW_DIR)/final.stamp: $(FLOW_DIR)/eco.odb flow/final.tcl $(SETTINGS) $(CLOSURE) $(SDC) FORCE
 	$(call stamp,$(filter-out FORCE,$^))
 
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.stamp
@@ -244,6 +253,89 @@ $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.v $(FLOW_DIR)/final.def: $(FLOW_DIR)/fin
 check-route: $(FLOW_DIR)/floorplan.odb $(FLOW_DIR)/route.odb
 	$(OPENROAD) -python -exit scripts/check_floorplan.py \
 	  --floorplan $(FLOW_DIR)/floorplan.odb --placed $(FLOW_DIR)/route.odb --settings $(SETTINGS)
+
+# ==========================================================================
+# Sign-off
+# ==========================================================================
+
+# The whole sign-off run on the final layout, and the project's own checks
+# of the targets that it does not measure. A failing own check must stand
+# in signoff/pending under its target's name.
+OWN_CHECKS := check-final check-vt check-vt-bad check-clocks check-clocks-bad four-state scan-shift-final
+
+.PHONY: signoff scan-shift-final
+
+scan-shift-final: $(FLOW_DIR)/final.gds
+	$(MAKE) --no-print-directory scan-shift SCAN_DB=$(FLOW_DIR)/final.odb SCAN_SHIFT_DIR=$(SCAN_SHIFT_DIR)/final
+
+signoff: $(FLOW_DIR)/final.gds
+	@mkdir -p build/signoff
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/pendant_xc || failed="$$failed signoff"; \
+	status=0; \
+	for check in $$failed; do \
+	  if grep -q "^$$check " signoff/pending; then echo "open: $$check (signoff/pending)"; \
+	  else echo "failed: $$check"; status=1; fi; \
+	done; \
+	exit $$status
+
+# ==========================================================================
+# Layout checks
+# ==========================================================================
+
+# Threshold flavours, clock arrival at the port registers and the floorplan
+# targets, on the final layout.
+FINAL_DB     ?= $(FLOW_DIR)/final.odb
+FINAL_SPEF   ?= $(FLOW_DIR)/final.spef
+FLOORPLAN_DB ?= $(FLOW_DIR)/floorplan.odb
+CHECKS_DIR   := build/checks
+CLOCK_LINES  := '^(PASS|FAIL) |^(clock|clk|mgmt_clk) |^(Clock|Register) |^Error|^check_clocks'
+
+.PHONY: check-vt check-vt-bad check-clocks check-clocks-bad check-final
+
+$(FLOW_DIR)/final.spef: $(FLOW_DIR)/final.gds ;
+
+check-vt: $(FINAL_DB)
+	$(OPENROAD) -python -exit scripts/check_vt.py --db $(FINAL_DB) --settings $(SETTINGS)
+
+# A quarter of the cells and one percent more swapped to their SLVT twins,
+# in memory only, must fail the share and nothing else.
+check-vt-bad: $(FINAL_DB)
+	@mkdir -p $(CHECKS_DIR)
+	@$(OPENROAD) -python -exit scripts/check_vt.py --db $(FINAL_DB) --settings $(SETTINGS) \
+	  --swap-slvt 0.26 > $(CHECKS_DIR)/check_vt_bad.log 2>&1; \
+	  grep -E '^(PASS|FAIL) |^Swapped' $(CHECKS_DIR)/check_vt_bad.log; \
+	  grep -qx "check_vt: 1 failed: slvt_share" $(CHECKS_DIR)/check_vt_bad.log \
+	  && echo "check_vt failed the swapped cells as expected" \
+	  || { echo "check_vt did not fail the swapped cells as expected"; exit 1; }
+
+check-clocks: $(FINAL_DB) $(FINAL_SPEF)
+	@mkdir -p $(CHECKS_DIR)
+	@FINAL_DB=$(FINAL_DB) FINAL_SPEF=$(FINAL_SPEF) CLOCKS_REPORT=$(CHECKS_DIR)/clocks.rpt \
+	  $(OPENROAD) -no_init -exit scripts/check_clocks.tcl > $(CHECKS_DIR)/check_clocks.log 2>&1; status=$$?; \
+	  grep -E $(CLOCK_LINES) $(CHECKS_DIR)/check_clocks.log; \
+	  exit $$status
+
+# Two delay cells on the clock pin of the register behind in_data[0], in
+# the session only, must fail the clk port registers at both corners.
+check-clocks-bad: $(FINAL_DB) $(FINAL_SPEF)
+	@mkdir -p $(CHECKS_DIR)
+	@FINAL_DB=$(FINAL_DB) FINAL_SPEF=$(FINAL_SPEF) CLOCKS_REPORT=$(CHECKS_DIR)/clocks_bad.rpt \
+	  CLOCK_DELAY_PORT='in_data[0]' \
+	  $(OPENROAD) -no_init -exit scripts/check_clocks.tcl > $(CHECKS_DIR)/check_clocks_bad.log 2>&1; \
+	  grep -E $(CLOCK_LINES) $(CHECKS_DIR)/check_clocks_bad.log; \
+	  grep -qx "check_clocks: 2 failed: ports_clk_ss ports_clk_ff" $(CHECKS_DIR)/check_clocks_bad.log \
+	  && echo "check_clocks failed the delayed port register as expected" \
+	  || { echo "check_clocks did not fail the delayed port register as expected"; exit 1; }
+
+# The floorplan targets on the final layout. The router's patches (RECT
+# in the DEF) are not among the wire shapes that the check reads.
+check-final: $(FLOORPLAN_DB) $(FINAL_DB)
+	$(OPENROAD) -python -exit scripts/check_floorplan.py \
+	  --floorplan $(FLOORPLAN_DB) --placed $(FINAL_DB) --settings $(SETTINGS)
 
 clean-flow:
 	rm -rf $(FLOW_DIR)

@@ -10,11 +10,12 @@ patience = 4
 # closure work, final at sign-off.
 [vars]
 stage = "final"
+flow  = "build/flow"
 
 [files]
-synth = "build/flow/synth.v"
-odb   = "build/flow/$stage.odb"
-gds   = "build/flow/final.gds"
+synth = "$flow/synth.v"
+odb   = "$flow/$stage.odb"
+gds   = "$flow/final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

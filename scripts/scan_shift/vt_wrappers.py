@@ -14,6 +14,7 @@ import sys
 FLAVOUR = re.compile(r"\b([A-Za-z0-9]+)_ASAP7_75t_(L|SL)\b")
 HEADER = re.compile(r"^module\s+(\w+)\s*\(([^)]*)\)\s*;(.*?)^endmodule", re.M | re.S)
 DECLARATION = re.compile(r"^\s*(input|output|inout)\s+([^;]+);", re.M)
+PORTLESS = re.compile(r"^module\s+(\w+)\s*;", re.M)
 
 
 def model_ports(model_dir):
@@ -28,6 +29,9 @@ def model_ports(model_dir):
             if set(order) != set(direction):
                 sys.exit(f"vt_wrappers: cannot read the ports of {name} in {path.name}")
             ports[name] = [(port, direction[port]) for port in order]
+    # Tap, fill and decap cells have no ports and are modelled in empty.v.
+    for name in PORTLESS.findall((pathlib.Path(model_dir) / "empty.v").read_text()):
+        ports[name] = []
     return ports
 
 

@@ -1,0 +1,186 @@
+# ==========================================================================
+# eco.tcl  Routed repair of slew and hold misses
+# ==========================================================================
+
+source flow/settings.tcl
+source flow/closure.tcl
+set out_dir $::env(FLOW_DIR)
+open_corners $out_dir/route.odb
+set block [ord::get_db_block]
+
+foreach scene [sta::scenes] {
+  read_spef -corner $scene $out_dir/route.spef
+}
+set ::clock_tree_built 1
+read_sdc $sdc_file
+
+# ==========================================================================
+# Misses on the routed database
+# ==========================================================================
+
+proc count_misses {} {
+  set hold 0.0
+  foreach scene [sta::scenes] {
+    set hold [expr {min($hold, [sta::worst_slack_scene $scene min])}]
+  }
+  set setup 0.0
+  foreach scene [sta::scenes] {
+    set setup [expr {min($setup, [sta::worst_slack_scene $scene max])}]
+  }
+  set slews [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  return [list [expr {$setup * 1e12}] [expr {$hold * 1e12}] $slews]
+}
+
+# Scan ports were joined to the chains after the ports were buffered, so
+# some meet a flip-flop or the scan-out gate directly.
+proc unbuffered_ports {} {
+  set ports {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    foreach iterm [$net getITerms] {
+      if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        lappend ports $bterm
+        break
+      }
+    }
+  }
+  return $ports
+}
+
+lassign [count_misses] setup_before hold_before slews_before
+set ports [unbuffered_ports]
+report_closure $out_dir/eco_before.rpt "Detailed route, extracted parasitics, before repair"
+set channel [open $out_dir/eco_before.rpt a]
+puts $channel [format "\n%-24s %d" "slew and load misses" $slews_before]
+puts $channel [format "%-24s %d" "unbuffered ports" [llength $ports]]
+close $channel
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $out_dir/eco_before.rpt
+
+if {$setup_before >= 0 && $hold_before >= 0 && $slews_before == 0 && ![llength $ports]} {
+  puts "eco: nothing to repair"
+  write_db $out_dir/eco.odb
+  file copy -force $out_dir/route.spef $out_dir/eco.spef
+  exit
+}
+
+# ==========================================================================
+# Repair
+# ==========================================================================
+
+# Each net's pins and their places before repair; a net whose pins change
+# or move loses its wires and is routed again.
+proc net_signatures {} {
+  set signatures [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,][$inst getOrient]"
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+set before [net_signatures]
+set masters [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+}
+
+remove_fillers
+set_dont_use $dont_use
+set_routing_layers -signal [join $signal_layers -] -clock $clock_layers
+global_route -start_incremental
+
+set port_buffer BUFx2_ASAP7_75t_R
+set dbu [$block getDbUnitsPerMicron]
+foreach bterm $ports {
+  set box [$bterm getBBox]
+  set name [string map {[ _ ] ""} [$bterm getName]]
+  insert_buffer -buffer_cell $port_buffer -net [[$bterm getNet] getName] \
+    -buffer_name port_buffer_$name -net_name port_net_$name \
+    -location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
+}
+
+# Signed-off slack matched the flow's extracted figures within 0.1 ps, so
+# small margins serve here and keep the number of rerouted nets low.
+set eco_slew_margin 10
+set eco_hold_margin 4
+repair_design -slew_margin $eco_slew_margin
+repair_timing -hold -hold_margin $eco_hold_margin
+repair_timing -setup -setup_margin $setup_margin
+
+# Only new and resized cells move.
+set locked {}
+dict for {name master} $masters {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [[$inst getMaster] getName] eq $master} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+set touched 0
+dict for {name pins} [net_signatures] {
+  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr touched
+  }
+}
+puts "eco: $touched nets to route again"
+
+global_route -end_incremental
+detailed_route -output_drc $out_dir/eco_drc.rpt -verbose 1
+
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+set antennas [check_antennas -report_file $out_dir/eco_antennas.rpt]
+if {![design_is_routed]} {
+  error "the design has unrouted nets"
+}
+set markers 0
+set category [$block findMarkerCategory DRC]
+if {$category ne "NULL"} {
+  set markers [$category getMarkerCount]
+}
+write_db $out_dir/eco.odb
+
+# ==========================================================================
+# Repaired timing
+# ==========================================================================
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $out_dir/eco.spef
+foreach scene [sta::scenes] {
+  read_spef -corner $scene $out_dir/eco.spef
+}
+lassign [count_misses] setup_after hold_after slews_after
+
+report_closure $out_dir/eco.rpt "Routed repair, extracted parasitics"
+set channel [open $out_dir/eco.rpt a]
+puts $channel ""
+puts $channel [format "%-24s %10s %10s" "" before after]
+puts $channel [format "%-24s %10.1f %10.1f" "setup WNS (ps)" $setup_before $setup_after]
+puts $channel [format "%-24s %10.1f %10.1f" "hold WNS (ps)" $hold_before $hold_after]
+puts $channel [format "%-24s %10d %10d" "slew and load misses" $slews_before $slews_after]
+puts $channel [format "%-24s %10d" "ports buffered" [llength $ports]]
+puts $channel [format "%-24s %10d" "nets routed again" $touched]
+puts $channel [format "%-24s %10d" "router DRC markers" $markers]
+puts $channel [format "%-24s %10d" "antenna violations" $antennas]
+close $channel
+report_checks -path_delay min -scenes ff -fields {slew cap fanout} -digits 1 >> $out_dir/eco.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $out_dir/eco.rpt
