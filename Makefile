@@ -117,10 +117,11 @@ ir: $(FLOW_DIR)/place.odb
 
 SIGNOFF_CONFIG := signoff/pendant_xc.toml
 
-# CI runs the sign-off groups that need only the sources, the flow with its
-# own checks, and sign-off's early run on the stitched placement.
+# CI runs the sign-off groups that need only the sources, coverage from
+# RTL freeze on, the flow with its own checks, and sign-off's early run on
+# the stitched placement.
 ci: model-test four-state four-state-bad ci-flow check-floorplan-bad scan-shift scan-shift-bad
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/ci_function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/signoff/ci_function
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/scan.odb -j $(THREADS) --out build/signoff/ci_early
 	signoff run $(SIGNOFF_CONFIG) -D stage=scan --only size,structure,crossings -j $(THREADS) --out build/signoff/ci_logic
 
@@ -290,6 +291,7 @@ signoff: $(FLOW_DIR)/final.gds
 # targets, on the final layout.
 FINAL_DB     ?= $(FLOW_DIR)/final.odb
 FINAL_SPEF   ?= $(FLOW_DIR)/final.spef
+FINAL_DEF    ?= $(FLOW_DIR)/final.def
 FLOORPLAN_DB ?= $(FLOW_DIR)/floorplan.odb
 CHECKS_DIR   := build/checks
 CLOCK_LINES  := '^(PASS|FAIL) |^(clock|clk|mgmt_clk) |^(Clock|Register) |^Error|^check_clocks'
@@ -331,11 +333,11 @@ check-clocks-bad: $(FINAL_DB) $(FINAL_SPEF)
 	  && echo "check_clocks failed the delayed port register as expected" \
 	  || { echo "check_clocks did not fail the delayed port register as expected"; exit 1; }
 
-# The floorplan targets on the final layout. The router's patches (RECT
-# in the DEF) are not among the wire shapes that the check reads.
+# The floorplan targets on the final layout, the router's patches read
+# from the DEF.
 check-final: $(FLOORPLAN_DB) $(FINAL_DB)
 	$(OPENROAD) -python -exit scripts/check_floorplan.py \
-	  --floorplan $(FLOORPLAN_DB) --placed $(FINAL_DB) --settings $(SETTINGS)
+	  --floorplan $(FLOORPLAN_DB) --placed $(FINAL_DB) --def $(FINAL_DEF) --settings $(SETTINGS)
 
 clean-flow:
 	rm -rf $(FLOW_DIR)

@@ -3,6 +3,7 @@
 # ==========================================================================
 
 import argparse
+import itertools
 import json
 import math
 import os
@@ -498,7 +499,19 @@ def shapes_on(block, layer):
             yield "obstruction", (box.xMin(), box.xMax())
 
 
-def check_layers(block, settings):
+# The router's patches are RECT entries in the DEF's routing and are not
+# among the wire paths of the database.
+def def_patches(path, layer_name):
+    patch = re.compile(
+        rf"{layer_name} \( (-?\d+) (-?\d+) \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)"
+    )
+    for line in open(path):
+        for match in patch.finditer(line):
+            x, _, x0, _, x1, _ = map(int, match.groups())
+            yield "patch", (x + x0, x + x1)
+
+
+def check_layers(block, settings, def_path=None):
     low, high = settings["signal_layers"]
     tech = block.getDb().getTech()
     allowed = {tech.findLayer(n).getRoutingLevel() for n in (low, high)}
@@ -528,7 +541,10 @@ def check_layers(block, settings):
         problems.append(f"{len(on_reserved)} reserved tracks are left in the {layer.getName()} track grid")
     keep = width // 2 + spacing
     count = 0
-    for owner, (x0, x1) in shapes_on(block, layer):
+    shapes = shapes_on(block, layer)
+    if def_path:
+        shapes = itertools.chain(shapes, def_patches(def_path, layer.getName()))
+    for owner, (x0, x1) in shapes:
         count += 1
         low_index = max(0, (x0 - keep - reserved[0]) // (reserved[1] - reserved[0]))
         for index in (low_index, low_index + 1):
@@ -555,6 +571,7 @@ def main():
     parser.add_argument("--placed", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--edit")
+    parser.add_argument("--def", dest="def_path")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -571,7 +588,7 @@ def main():
     check_macros(placed, settings)
     check_pins(placed, settings)
     check_scan(placed, settings)
-    check_layers(placed, settings)
+    check_layers(placed, settings, args.def_path)
 
     if failures:
         print(f"check_floorplan: {len(failures)} failed: {' '.join(failures)}")

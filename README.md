@@ -62,7 +62,7 @@ It runs the reference model's tests, the four-state reset simulation, the
 flow through global placement and scan stitching with its own checks
 (unconstrained endpoints, unmatched constraints, macro legality, supply
 connections, floorplan and scan targets), the scan shift simulation, the
-sign-off checks `lock`, `design`, `bench` and `mutants`, and the sign-off
+sign-off checks `lock`, `design`, `bench`, `mutants` and `coverage`, and the sign-off
 command's early check on the placed database. Each own check also runs once
 on a bad input and must fail there. It takes about 20 minutes on 8 threads.
 
