@@ -52,6 +52,15 @@ run with no overflow and positive setup and hold at both corners, and
 detailed routing ended with no violations (run 0007), but routed timing,
 the final views, GDS and a whole sign-off run are open. Open items stand in `signoff/pending`.
 
+## RTL freeze
+
+The RTL is frozen at commit f4b9aa3, the last commit that changed `rtl/` or
+`macros/`. The first whole sign-off run on a routed layout (run 0009) failed
+only on hold, slew and port buffers, all of them in the layout, and called
+for no RTL change. From the freeze on, CI runs the sign-off coverage check
+as well. A later RTL change needs a reason from a report, a review finding
+or a failing test, given in its commit and its run record.
+
 ## Test
 
 The test command, which `.ci/run` calls:
