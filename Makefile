@@ -256,13 +256,43 @@ check-route: $(FLOW_DIR)/floorplan.odb $(FLOW_DIR)/route.odb
 	  --floorplan $(FLOW_DIR)/floorplan.odb --placed $(FLOW_DIR)/route.odb --settings $(SETTINGS)
 
 # ==========================================================================
+# Bus plan
+# ==========================================================================
+
+# Every station bus wider than 64 bits traced through the routed layout,
+# with its distances, layers and repeaters.
+BUS_DB       ?= $(FLOW_DIR)/final.odb
+BUS_SPEF     ?= $(FLOW_DIR)/final.spef
+BUS_PLAN_DIR := build/bus_plan
+
+.PHONY: bus-plan bus-plan-bad
+
+bus-plan: $(BUS_DB) $(BUS_SPEF)
+	@mkdir -p $(BUS_PLAN_DIR)
+	$(OPENROAD) -python -exit scripts/bus_plan.py --db $(BUS_DB) --spef $(BUS_SPEF) \
+	  --out $(BUS_PLAN_DIR)/bus_plan.txt
+
+# The RD registers of middle 3, renamed in memory only, must fail the two
+# buses that meet them and no other.
+bus-plan-bad: $(BUS_DB)
+	@mkdir -p $(BUS_PLAN_DIR)
+	@$(OPENROAD) -python -exit scripts/bus_plan.py --db $(BUS_DB) \
+	  --rename 'g_middle[3].u_middle.read_data' 'g_middle[3].u_middle.rd_word' \
+	  > $(BUS_PLAN_DIR)/bus_plan_bad.log 2>&1; \
+	  grep -E '^(FAIL|Renamed) ' $(BUS_PLAN_DIR)/bus_plan_bad.log; \
+	  grep -qx "bus_plan: 2 failed: ts_rd rd_egr" $(BUS_PLAN_DIR)/bus_plan_bad.log \
+	  && echo "bus_plan failed the renamed registers as expected" \
+	  || { echo "bus_plan did not fail the renamed registers as expected"; exit 1; }
+
+# ==========================================================================
 # Sign-off
 # ==========================================================================
 
 # The whole sign-off run on the final layout, and the project's own checks
 # of the targets that it does not measure. A failing own check must stand
 # in signoff/pending under its target's name.
-OWN_CHECKS := check-final check-vt check-vt-bad check-clocks check-clocks-bad four-state scan-shift-final
+OWN_CHECKS := check-final check-vt check-vt-bad check-clocks check-clocks-bad four-state scan-shift-final \
+              bus-plan bus-plan-bad
 
 .PHONY: signoff scan-shift-final
 

@@ -1,0 +1,339 @@
+.. ============================================================================
+.. bus_plan.rst : station buses of pendant_xc in the routed layout
+.. ============================================================================
+
+==============================
+Pendant-XC Bus Plan
+==============================
+
+Pendant-XC moves 16 lanes of 64-bit words through an input crossbar, 16
+middle memories and an output crossbar in every 1 ns cycle, steered by a
+256-bit connection word that is read from one of two connection macros in
+every cycle. This plan gives every bus wider than 64 bits between two
+stations its endpoints, pipeline edges, layers and repeaters. The figures of
+sections 3 to 6 are from run 0010, which traced the routed layout of run 0009
+with ``scripts/bus_plan.py``.
+
+1. Buses
+========
+
+The buses are listed in the table below. Widths count the launch and capture
+pins that the trace must find. A connection-word field bus is launched from
+both pages of the word station, of which only the field's own bits reach its
+capture (2 x 64, 2 x 96 and 2 x 80 of the 512).
+
+================  ===========  ==========================  ==========================
+Bus               Width        Launch                      Capture
+================  ===========  ==========================  ==========================
+``pin_ing``       1024         ``in_data`` pins            ING registers
+``ing_xi``        1024, 16:1   ING registers               XI registers
+``xi_ts``         1024         XI registers                memory ``wdata_in``
+``ts_rd``         1024         memory ``rdata_out``        RD registers
+``rd_egr``        1024, 16:1   RD registers                EGR registers
+``egr_pin``       1024         EGR registers               ``out_data`` pins
+``cm_station``    512          macro ``rd_out``            word station
+``cm_in_sel``     512 to 64    word station                ``in_sel`` station
+``cm_rd_addr``    512 to 96    word station                first ``rd_addr`` station
+``cm_out_sel``    512 to 80    word station                first ``out_sel`` station
+``in_sel_xi``     64 to 1024   ``in_sel`` station          XI registers
+``rd_addr_2``     96           first ``rd_addr`` station   second ``rd_addr`` station
+``rd_addr_ts``    96           second ``rd_addr`` station  memory ``raddr_in[5:0]``
+``out_sel_2``     80           first ``out_sel`` station   second ``out_sel`` station
+``out_sel_3``     80           second ``out_sel`` station  third ``out_sel`` station
+``out_sel_4``     80           third ``out_sel`` station   ``xo_select`` station
+``out_sel_egr``   80 to 1024   ``xo_select`` station       EGR registers
+``engine_read``   512 to 256   word station                engine word register
+``engine_write``  256          engine word register        shared write word
+``cm_copy``       512 to 256   word station                shared write word
+``cm_write``      256 to 512   shared write word           macro ``wd_in``, both
+================  ===========  ==========================  ==========================
+
+Synthesis names each station register after the net that it drives, so the
+XI registers carry the memory's write data name and the second ``rd_addr``
+station its read address name. The names that the trace matches are listed
+in the table below.
+
+==========================  ======================================================
+Station                     Instance name
+==========================  ======================================================
+ING                         ``ing_data[i]$_DFF_P_``
+XI                          ``g_middle[m].u_middle.write_data[i]$_DFF_P_``
+RD                          ``g_middle[m].u_middle.read_data[i]$_DFF_P_``
+EGR                         ``out_data[i]$_DFF_P_``
+Word station                ``u_connection_hub.station[i]$_DFFE_PP_``
+``in_sel`` station          ``u_connection_hub.xi_select[i]$_DFF_P_``
+``rd_addr`` stations        ``u_connection_hub.read_field[i]$_DFF_P_``,
+                            ``g_middle[m].u_middle.read_address[i]$_DFF_P_``
+``out_sel`` stations        ``u_connection_hub.out_field[k][i]$_DFF_P_``,
+                            ``u_connection_hub.xo_select[i]$_DFF_P_``
+Engine word register        ``mem_write_data[i]$_DFFE_PP_``
+Shared write word           ``u_connection_hub.u_cm_a.write_data[i]$_SDFFE_PN0P_``
+==========================  ======================================================
+
+2. Pipeline Stations
+====================
+
+2.1 Data path
+-------------
+
+A word of slot t is at the ingress pins in cycle c, and each edge is named
+as in the Pendant-XC Implementation Plan, section 2.1. The edges that launch
+and capture each data bus are listed in the table below.
+
+================  ==========  ==========  =====================================
+Bus               Launch      Capture     Path
+================  ==========  ==========  =====================================
+``pin_ing``       pins, c     c+1         port buffer to ING
+``ing_xi``        c+1         c+2         16:1 AND-OR selector
+``xi_ts``         c+2         c+3         TS write at the memory pins
+``ts_rd``         c+67        c+68        TS read to the read register
+``rd_egr``        c+68        c+69        16:1 AND-OR selector with zero
+``egr_pin``       c+69        pins        output buffer
+================  ==========  ==========  =====================================
+
+2.2 Connection word
+-------------------
+
+The word of slot t is addressed five slots ahead of the counter, so that its
+``in_sel`` field reaches the ``in_sel`` station one edge before XI. Its address
+is registered at the macro pins at edge c-2, the macro reads at c-1 and the
+word station loads at c. The read side uses the same word for output slot t
+of the frame written one period earlier, so its edges c+3 to c+5 below are
+that frame's TS read, RD and EGR edges (c+67 to c+69 in section 2.1). The
+edges of the word buses are listed in the table below.
+
+================  ==========  ==========  =====================================
+Bus               Launch      Capture     Used by
+================  ==========  ==========  =====================================
+``cm_station``    c-1         c           all fields
+``cm_in_sel``     c           c+1         XI at c+2
+``in_sel_xi``     c+1         c+2         XI
+``cm_rd_addr``    c           c+1         TS read at c+3
+``rd_addr_2``     c+1         c+2         TS read at c+3
+``rd_addr_ts``    c+2         c+3         TS read
+``cm_out_sel``    c           c+1         EGR at c+5
+``out_sel_2``     c+1         c+2         EGR at c+5
+``out_sel_3``     c+2         c+3         EGR at c+5
+``out_sel_4``     c+3         c+4         EGR at c+5
+``out_sel_egr``   c+4         c+5         EGR
+================  ==========  ==========  =====================================
+
+Accesses to the standby macro and the copy that follows a swap use
+``engine_read``, ``engine_write``, ``cm_copy`` and ``cm_write``. These buses are
+not tied to a slot, but each is a single-cycle path at 1 ns like the others.
+
+Every bus of this plan spans one cycle. Up to six further stations may be
+added where timing needs them, each adding one cycle of frame latency on
+every lane (Pendant-XC Implementation Plan, section 2.2). None has been
+added.
+
+3. Endpoints and Distances
+==========================
+
+Regions are taken from the macro rows of the layout. The west strip lies
+west of the westmost macro (x below 47.1 um) and the east strip east of the
+eastmost one (x above 207.9 um). Between them, a cell at y of at least
+91.7 um lies in the north row, one at y of at most 35.8 um in the south
+row, and the rest in the middle band. A macro pin counts in its macro's row.
+
+Distance is the Manhattan distance from the launching cell or pin to the
+capturing cell or pin, over every launch and capture pair that a path joins.
+The distances of run 0010 are listed in the table below, with the lengths of
+the Pendant-XC Implementation Plan, section 11.
+
+================  ============================  ============================  =====  =====  =====  ========
+Bus               Launch region                 Capture region                Min    Mean   Max    Plan
+================  ============================  ============================  =====  =====  =====  ========
+``pin_ing``       west 1024                     west 1024                     4      8      35     under 20
+``ing_xi``        west 1024                     west 453, north 16, band 555  4      96     244    120
+``xi_ts``         west 453, north 16, band 555  north 512, south 512          12     78     204    220
+``ts_rd``         north 512, south 512          band 512, east 512            4      85     187    local
+``rd_egr``        band 512, east 512            east 1024                     2      80     163    290
+``egr_pin``       east 1024                     east 1024                     4      16     83     local
+``cm_station``    north 256, south 256          band 512                      5      35     78
+``cm_in_sel``     band 512                      band 64                       33     56     91     150
+``cm_rd_addr``    band 512                      band 96                       16     49     85     150
+``cm_out_sel``    band 512                      band 80                       11     44     75     150
+``in_sel_xi``     band 64                       west 453, north 16, band 555  0      54     122
+``rd_addr_2``     band 96                       band 96                       0      4      16
+``rd_addr_ts``    band 96                       north 48, south 48            17     39     68
+``out_sel_2``     band 80                       band 80                       2      3      10
+``out_sel_3``     band 80                       band 80                       2      3      10
+``out_sel_4``     band 80                       band 80                       2      3      7
+``out_sel_egr``   band 80                       east 1024                     43     85     112
+``engine_read``   band 512                      band 256                      4      28     69
+``engine_write``  band 256                      band 256                      1      8      21
+``cm_copy``       band 512                      band 256                      2      26     62
+``cm_write``      band 256                      north 256, south 256          27     59     102
+================  ============================  ============================  =====  =====  =====  ========
+
+Distances are in um. Three buses exceed the plan's length. The farthest ING
+register lies 35 um from its pin, against under 20 um in the plan.
+``ing_xi`` and ``ts_rd`` are covered in section 6.
+
+4. Layers
+=========
+
+4.1 Routed wires
+----------------
+
+Each bus is made of segment nets, from the launching pin through every
+repeater and logic cell that lies on a path to a capture. A net shared by
+several paths is counted once. The routed length and its share per layer
+are listed in the table below, with the total capacitance of each net from
+the extracted parasitics.
+
+================  ======  =======  ======  ======  ====  ====  ====  ====  ====  ====  ========  =======
+Bus               Nets    Total    Mean    Max     M2    M3    M4    M5    M6    M7    Cap mean  Cap max
+================  ======  =======  ======  ======  ====  ====  ====  ====  ====  ====  ========  =======
+``pin_ing``       5747    24627    4.3     16.7    15    42    37    5     2     0     0.81      3.25
+``ing_xi``        13635   167229   12.3    165.4   12    24    24    24    14    3     2.45      35.23
+``xi_ts``         3906    94866    24.3    198.0   9     15    17    15    43    1     4.51      40.10
+``ts_rd``         1086    103973   95.7    234.3   10    8     19    15    45    3     18.55     51.52
+``rd_egr``        13614   139666   10.3    126.6   13    33    22    21    9     2     2.01      26.14
+``egr_pin``       3072    17108    5.6     115.9   31    37    27    2     1     1     0.84      22.39
+``cm_station``    512     18617    36.4    81.1    6     34    20    29    7     5     6.98      18.40
+``cm_in_sel``     335     6760     20.2    62.3    16    29    40    7     7     0     4.01      13.68
+``cm_rd_addr``    512     9533     18.6    81.2    18    37    34    8     2     0     3.74      15.66
+``cm_out_sel``    401     6749     16.8    69.1    23    39    33    5     1     0     3.28      13.59
+``in_sel_xi``     12645   126122   10.0    168.7   20    29    24    11    14    2     2.05      36.01
+``rd_addr_2``     192     461      2.4     15.3    32    52    15    0     0     0     0.40      2.71
+``rd_addr_ts``    325     4203     12.9    68.4    14    41    18    17    8     1     2.21      14.82
+``out_sel_2``     161     293      1.8     16.0    57    40    3     0     0     0     0.27      3.14
+``out_sel_3``     162     314      1.9     8.3     50    47    3     0     0     0     0.28      1.32
+``out_sel_4``     160     294      1.8     7.1     54    40    7     0     0     0     0.27      1.15
+``out_sel_egr``   12703   104690   8.2     174.8   24    28    30    8     9     0     1.65      36.37
+``engine_read``   1597    17175    10.8    69.1    21    45    24    8     2     0     2.13      14.13
+``engine_write``  1151    6567     5.7     56.0    30    51    16    2     0     0     1.09      10.79
+``cm_copy``       2188    18086    8.3     69.1    21    46    23    8     2     0     1.64      14.13
+``cm_write``      1152    31975    27.8    134.3   8     26    21    34    7     3     5.39      26.29
+================  ======  =======  ======  ======  ====  ====  ====  ====  ====  ====  ========  =======
+
+Lengths are in um per bus (total) and per segment net (mean and max), shares
+in percent of the bus's routed length, capacitance in fF. No bus has wire
+on M1. ``ing_xi`` and ``in_sel_xi`` share the AND-OR cells of the input
+crossbar, and ``rd_egr`` and ``out_sel_egr`` those of the output crossbar, so
+their nets overlap.
+
+4.2 M7 reservation and the 1 ns period
+---------------------------------------
+
+The horizontal layers M2, M4 and M6 carry the east-west runs of the buses,
+and the vertical layers M3, M5 and M7 the runs into the macro rows. Every
+third M7 track is kept for the other slice (Pendant-XC Implementation Plan,
+section 8.4), so 2,624 of the 3,936 M7 tracks remain for the block. The use
+of each layer by the bus nets is compared with all routed signal nets in
+the table below.
+
+=====================  ========  ====  ====  ====  ====  ====  ====
+Nets                   Length    M2    M3    M4    M5    M6    M7
+=====================  ========  ====  ====  ====  ====  ====  ====
+Bus nets (50,350)      767,872   15    26    23    17    17    2
+All signal nets        838,043   16    27    23    16    16    2
+=====================  ========  ====  ====  ====  ====  ====  ====
+
+Lengths are in um and shares in percent. The buses hold 92% of the block's
+signal wire, so the layer budget is the bus budget. The longest single
+segments are the memory read words (``ts_rd``, 96 um on average) and the
+write words (``xi_ts``), which the router puts mostly on M6, the widest
+horizontal layer open to signals. M7 carries 5% or less of every bus, and
+the north-south runs lie mostly on M3 and M5.
+
+At 1 ns every bus must cross its distance in one cycle, because no station
+has been added (section 2.2). The routed layout of run 0009 met setup at SS
+with 114.1 ps of slack in both modes (Run 0009: First Whole Sign-off Run),
+so every bus in this plan closes in one cycle without a further station.
+Repair inserted repeaters rather than stations, as counted in section 5.
+
+5. Repeaters
+============
+
+A repeater is any buffer or inverter on a path. It is counted by kind from
+its instance name: repair buffers (``place``, ``rebuffer``, ``split``,
+``wire``), hold buffers (``hold``), port buffers (``input``, ``output``), and
+netlist cells (any other name). Every netlist repeater on these buses is an
+inverter, which restores the polarity of the scan flip-flops' ``QN`` outputs.
+The counts of run 0010 are listed in the table below. The per-path columns
+give the fewest and the most over all launch and capture pairs, and the
+kind columns count distinct cells on the bus.
+
+================  ======  =========  =======  ======  =====  =====  ========  =====
+Bus               Fan-in  Repeaters  Cells    Repair  Hold   Port   Inverter  Logic
+================  ======  =========  =======  ======  =====  =====  ========  =====
+``pin_ing``       1       3 to 5     3 to 5   0       3699   1024   0         0
+``ing_xi``        16      0 to 3     3 to 6   1347    0      0      0         11264
+``xi_ts``         1       1 to 5     1 to 5   959     899    0      1024      0
+``ts_rd``         1       0 to 1     0 to 1   62      0      0      0         0
+``rd_egr``        16      0 to 3     2 to 6   1326    0      0      0         11264
+``egr_pin``       1       2          2        0       0      1024   1024      0
+``cm_station``    1       0          0        0       0      0      0         0
+``cm_in_sel``     2       0 to 2     2 to 3   15      0      0      64        128
+``cm_rd_addr``    2       0 to 3     2 to 4   28      4      0      96        192
+``cm_out_sel``    2       0 to 1     2 to 3   1       0      0      80        160
+``in_sel_xi``     4       0 to 5     4 to 10  901     0      0      64        11616
+``rd_addr_2``     1       1          1        0       0      0      96        0
+``rd_addr_ts``    1       1 to 5     1 to 5   33      100    0      96        0
+``out_sel_2``     1       1 to 2     1 to 2   0       1      0      80        0
+``out_sel_3``     1       1 to 2     1 to 2   0       2      0      80        0
+``out_sel_4``     1       1          1        0       0      0      80        0
+``out_sel_egr``   5       0 to 5     3 to 10  862     0      0      122       11639
+``engine_read``   2       0 to 2     2 to 6   44      1      0      48        992
+``engine_write``  1       0 to 1     2 to 4   31      1      0      175       688
+``cm_copy``       2       0 to 2     4 to 8   43      2      0      255       1376
+``cm_write``      1       1 to 6     1 to 6   308     332    0      256       0
+================  ======  =========  =======  ======  =====  =====  ========  =====
+
+Fan-in is the number of launch pins per capture pin. Cells counts every
+cell on a path, repeaters included, and Logic counts the distinct cells that
+are not repeaters. Most hold buffers sit between the ingress pins and ING
+(3,699) and on the data and address inputs of the macros (1,331), whose
+typical-only views need 50 ps of hold (Run 0009: First Whole Sign-off Run,
+Diagnosis).
+
+6. Stations of Finding R15
+==========================
+
+Finding 15 of the Pendant-XC Design Review raised RD to EGR to about 290 um
+and XI to TS to about 220 um. The routed layout keeps both within those
+lengths, but the placer did not keep the XI and RD registers where the plan
+puts them (Pendant-XC Implementation Plan, section 8.2). It left 555 XI
+registers in the middle band and 16 in the north row, near their memories,
+and placed half of the RD registers in the east strip, near EGR. The length
+therefore moved onto the neighbouring stations, as listed in the table
+below.
+
+================  ==========  ==========  ==========  =========  ======  ======
+Path              Plan um     Max um      Estimate    Repeaters  Repair  Hold
+================  ==========  ==========  ==========  =========  ======  ======
+ING to XI         120         244         350 ps      0 to 3     1347    0
+XI to TS write    220         204         300 ps      1 to 5     959     899
+TS read to RD     local       187         240 ps      0 to 1     62      0
+RD to EGR         290         163         550 ps      0 to 3     1326    0
+================  ==========  ==========  ==========  =========  ======  ======
+
+Plan lengths and estimates are those of the Pendant-XC Implementation Plan,
+section 11, each against a budget of 970 ps. XI to TS and RD to EGR are
+within their corrected lengths. ING to XI runs twice its planned length
+through the 16:1 selector, and TS read to RD is no longer local, with one
+repair buffer at most between the memory pin and its register. Both
+estimates were made for the planned lengths and do not cover these paths.
+Their timing is carried by the setup slack of run 0009 at SS (section 4.2),
+which the bus plan does not measure per bus. Placed and routed timing per
+station at SS remains the check of finding 15.
+
+7. Reproduction
+===============
+
+The trace is run with ``make bus-plan``, on the final database of the flow
+unless ``BUS_DB`` and ``BUS_SPEF`` name others. It writes its tables to
+``build/bus_plan/bus_plan.txt`` and takes about 20 s. A bus fails, and the
+command with it, when any of the following holds:
+
+* its launch or capture pins differ in number from the widths of section 1,
+* a launch pin reaches no capture, apart from the unused bits of the word
+  station in the field buses,
+* a capture pin is reached by no launch,
+* one of its segment nets has no routed wire.
+
+``make bus-plan-bad`` renames the 64 RD registers of middle 3 in memory and
+must see exactly ``ts_rd`` and ``rd_egr`` fail.
