@@ -256,6 +256,32 @@ check-route: $(FLOW_DIR)/floorplan.odb $(FLOW_DIR)/route.odb
 	  --floorplan $(FLOW_DIR)/floorplan.odb --placed $(FLOW_DIR)/route.odb --settings $(SETTINGS)
 
 # ==========================================================================
+# Hand-off views
+# ==========================================================================
+
+# The abstract and one timing model a corner, each corner in a session of
+# its own, beside the GDS, netlist, SPEF and SDC of the final layout.
+HANDOFF_DIR := build/handoff
+
+.PHONY: handoff
+
+$(HANDOFF_DIR)/pendant_xc.lef: $(FLOW_DIR)/final.gds flow/views.tcl
+	@mkdir -p $(HANDOFF_DIR)
+	@for corner in SS TT FF; do \
+	  echo "== views $$corner"; \
+	  VIEW_DIR=$(HANDOFF_DIR) VIEW_CORNER=$$corner \
+	    $(OPENROAD) -no_init -exit flow/views.tcl > $(HANDOFF_DIR)/views_$$corner.log 2>&1 \
+	    || { tail -20 $(HANDOFF_DIR)/views_$$corner.log; exit 1; }; \
+	done
+
+handoff: $(HANDOFF_DIR)/pendant_xc.lef
+	cp $(FLOW_DIR)/final.gds  $(HANDOFF_DIR)/pendant_xc.gds
+	cp $(FLOW_DIR)/final.v    $(HANDOFF_DIR)/pendant_xc.v
+	cp $(FLOW_DIR)/final.spef $(HANDOFF_DIR)/pendant_xc.spef
+	cp $(SDC)                 $(HANDOFF_DIR)/pendant_xc.sdc
+	@ls $(HANDOFF_DIR)
+
+# ==========================================================================
 # Bus plan
 # ==========================================================================
 
@@ -290,7 +316,9 @@ bus-plan-bad: $(BUS_DB)
 
 # The whole sign-off run on the final layout, and the project's own checks
 # of the targets that it does not measure. A failing own check must stand
-# in signoff/pending under its target's name.
+# in signoff/pending under its target's name. SIGNOFF_FLAGS=--record
+# renews runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 OWN_CHECKS := check-final check-vt check-vt-bad check-clocks check-clocks-bad four-state scan-shift-final \
               bus-plan bus-plan-bad
 
@@ -299,13 +327,13 @@ OWN_CHECKS := check-final check-vt check-vt-bad check-clocks check-clocks-bad fo
 scan-shift-final: $(FLOW_DIR)/final.gds
 	$(MAKE) --no-print-directory scan-shift SCAN_DB=$(FLOW_DIR)/final.odb SCAN_SHIFT_DIR=$(SCAN_SHIFT_DIR)/final
 
-signoff: $(FLOW_DIR)/final.gds
+signoff: $(FLOW_DIR)/final.gds handoff
 	@mkdir -p build/signoff
 	@failed=""; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/pendant_xc || failed="$$failed signoff"; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/pendant_xc || failed="$$failed signoff"; \
 	status=0; \
 	for check in $$failed; do \
 	  if grep -q "^$$check " signoff/pending; then echo "open: $$check (signoff/pending)"; \
@@ -364,10 +392,13 @@ check-clocks-bad: $(FINAL_DB) $(FINAL_SPEF)
 	  || { echo "check_clocks did not fail the delayed port register as expected"; exit 1; }
 
 # The floorplan targets on the final layout, the router's patches read
-# from the DEF.
-check-final: $(FLOORPLAN_DB) $(FINAL_DB)
+# from the DEF and the M7 obstructions from the hand-off abstract.
+FINAL_LEF    ?= $(HANDOFF_DIR)/pendant_xc.lef
+
+check-final: $(FLOORPLAN_DB) $(FINAL_DB) $(FINAL_LEF)
 	$(OPENROAD) -python -exit scripts/check_floorplan.py \
-	  --floorplan $(FLOORPLAN_DB) --placed $(FINAL_DB) --def $(FINAL_DEF) --settings $(SETTINGS)
+	  --floorplan $(FLOORPLAN_DB) --placed $(FINAL_DB) --def $(FINAL_DEF) --lef $(FINAL_LEF) \
+	  --settings $(SETTINGS)
 
 clean-flow:
 	rm -rf $(FLOW_DIR)

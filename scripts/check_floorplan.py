@@ -511,7 +511,26 @@ def def_patches(path, layer_name):
             yield "patch", (x + x0, x + x1)
 
 
-def check_layers(block, settings, def_path=None):
+# The abstract's obstructions on the reserved layer, in database units.
+def lef_obstructions(path, layer_name, dbu):
+    in_obs = False
+    layer = None
+    for line in open(path):
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == "OBS":
+            in_obs = True
+        elif in_obs and words[0] == "END":
+            in_obs = False
+        elif in_obs and words[0] == "LAYER":
+            layer = words[1]
+        elif in_obs and words[0] == "RECT" and layer == layer_name:
+            x0, x1 = float(words[1]), float(words[3])
+            yield "abstract", (round(x0 * dbu), round(x1 * dbu))
+
+
+def check_layers(block, settings, def_path=None, lef_path=None):
     low, high = settings["signal_layers"]
     tech = block.getDb().getTech()
     allowed = {tech.findLayer(n).getRoutingLevel() for n in (low, high)}
@@ -544,6 +563,9 @@ def check_layers(block, settings, def_path=None):
     shapes = shapes_on(block, layer)
     if def_path:
         shapes = itertools.chain(shapes, def_patches(def_path, layer.getName()))
+    if lef_path:
+        dbu = block.getDbUnitsPerMicron()
+        shapes = itertools.chain(shapes, lef_obstructions(lef_path, layer.getName(), dbu))
     for owner, (x0, x1) in shapes:
         count += 1
         low_index = max(0, (x0 - keep - reserved[0]) // (reserved[1] - reserved[0]))
@@ -572,6 +594,7 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--edit")
     parser.add_argument("--def", dest="def_path")
+    parser.add_argument("--lef", dest="lef_path")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -588,7 +611,7 @@ def main():
     check_macros(placed, settings)
     check_pins(placed, settings)
     check_scan(placed, settings)
-    check_layers(placed, settings, args.def_path)
+    check_layers(placed, settings, args.def_path, args.lef_path)
 
     if failures:
         print(f"check_floorplan: {len(failures)} failed: {' '.join(failures)}")
