@@ -327,13 +327,18 @@ OWN_CHECKS := check-final check-vt check-vt-bad check-clocks check-clocks-bad fo
 scan-shift-final: $(FLOW_DIR)/final.gds
 	$(MAKE) --no-print-directory scan-shift SCAN_DB=$(FLOW_DIR)/final.odb SCAN_SHIFT_DIR=$(SCAN_SHIFT_DIR)/final
 
+# The sign-off command runs beside the own checks and prints at the end.
 signoff: $(FLOW_DIR)/final.gds handoff
 	@mkdir -p build/signoff
-	@failed=""; \
+	@{ signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/pendant_xc \
+	     > build/signoff/pendant_xc.log 2>&1; echo $$? > build/signoff/pendant_xc.status; } & \
+	failed=""; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/pendant_xc || failed="$$failed signoff"; \
+	wait; \
+	cat build/signoff/pendant_xc.log; \
+	[ "$$(cat build/signoff/pendant_xc.status)" = 0 ] || failed="$$failed signoff"; \
 	status=0; \
 	for check in $$failed; do \
 	  if grep -q "^$$check " signoff/pending; then echo "open: $$check (signoff/pending)"; \
