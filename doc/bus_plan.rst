@@ -11,8 +11,8 @@ middle memories and an output crossbar in every 1 ns cycle, steered by a
 256-bit connection word that is read from one of two connection macros in
 every cycle. This plan gives every bus wider than 64 bits between two
 stations its endpoints, pipeline edges, layers and repeaters. The figures of
-sections 3 to 6 are from run 0010, which traced the routed layout of run 0009
-with ``scripts/bus_plan.py``.
+sections 3 to 6 are from run 0010, which traced the final routed layout of
+run 0010 (``build/flow/final.odb``) with ``scripts/bus_plan.py``.
 
 1. Buses
 ========
@@ -186,27 +186,27 @@ the extracted parasitics.
 ================  ======  =======  ======  ======  ====  ====  ====  ====  ====  ====  ========  =======
 Bus               Nets    Total    Mean    Max     M2    M3    M4    M5    M6    M7    Cap mean  Cap max
 ================  ======  =======  ======  ======  ====  ====  ====  ====  ====  ====  ========  =======
-``pin_ing``       5747    24627    4.3     16.7    15    42    37    5     2     0     0.81      3.25
-``ing_xi``        13635   167229   12.3    165.4   12    24    24    24    14    3     2.45      35.23
-``xi_ts``         3906    94866    24.3    198.0   9     15    17    15    43    1     4.51      40.10
-``ts_rd``         1086    103973   95.7    234.3   10    8     19    15    45    3     18.55     51.52
-``rd_egr``        13614   139666   10.3    126.6   13    33    22    21    9     2     2.01      26.14
-``egr_pin``       3072    17108    5.6     115.9   31    37    27    2     1     1     0.84      22.39
-``cm_station``    512     18617    36.4    81.1    6     34    20    29    7     5     6.98      18.40
-``cm_in_sel``     335     6760     20.2    62.3    16    29    40    7     7     0     4.01      13.68
-``cm_rd_addr``    512     9533     18.6    81.2    18    37    34    8     2     0     3.74      15.66
-``cm_out_sel``    401     6749     16.8    69.1    23    39    33    5     1     0     3.28      13.59
-``in_sel_xi``     12645   126122   10.0    168.7   20    29    24    11    14    2     2.05      36.01
-``rd_addr_2``     192     461      2.4     15.3    32    52    15    0     0     0     0.40      2.71
-``rd_addr_ts``    325     4203     12.9    68.4    14    41    18    17    8     1     2.21      14.82
-``out_sel_2``     161     293      1.8     16.0    57    40    3     0     0     0     0.27      3.14
-``out_sel_3``     162     314      1.9     8.3     50    47    3     0     0     0     0.28      1.32
-``out_sel_4``     160     294      1.8     7.1     54    40    7     0     0     0     0.27      1.15
-``out_sel_egr``   12703   104690   8.2     174.8   24    28    30    8     9     0     1.65      36.37
-``engine_read``   1597    17175    10.8    69.1    21    45    24    8     2     0     2.13      14.13
-``engine_write``  1151    6567     5.7     56.0    30    51    16    2     0     0     1.09      10.79
-``cm_copy``       2188    18086    8.3     69.1    21    46    23    8     2     0     1.64      14.13
-``cm_write``      1152    31975    27.8    134.3   8     26    21    34    7     3     5.39      26.29
+``pin_ing``       5831    30117    5.2     20.9    12    42    30    12    2     1     1.00      4.73
+``ing_xi``        13681   167330   12.2    165.9   12    24    24    24    14    3     2.45      34.48
+``xi_ts``         4194    94986    22.6    198.3   9     15    17    15    43    1     4.21      38.16
+``ts_rd``         1086    103953   95.7    234.8   10    8     19    15    45    3     18.48     51.48
+``rd_egr``        13618   139697   10.3    127.3   13    33    22    21    9     2     2.01      27.34
+``egr_pin``       3073    17046    5.5     63.3    32    38    27    2     1     1     0.84      12.26
+``cm_station``    512     18633    36.4    80.3    6     34    20    28    7     5     7.00      18.40
+``cm_in_sel``     335     6730     20.1    61.0    16    28    40    7     8     0     4.01      13.28
+``cm_rd_addr``    512     9545     18.6    80.6    18    37    35    9     2     0     3.75      15.54
+``cm_out_sel``    401     6754     16.8    68.6    22    39    33    5     1     0     3.28      13.43
+``in_sel_xi``     12656   126161   10.0    168.0   20    29    24    11    14    2     2.05      36.18
+``rd_addr_2``     192     458      2.4     15.4    32    52    16    0     0     0     0.41      2.68
+``rd_addr_ts``    349     4214     12.1    68.4    14    41    18    17    8     1     2.09      14.15
+``out_sel_2``     161     292      1.8     16.1    57    40    3     0     0     0     0.27      3.12
+``out_sel_3``     164     308      1.9     8.3     50    46    4     0     0     0     0.27      1.36
+``out_sel_4``     162     293      1.8     7.2     53    40    7     0     0     0     0.26      1.24
+``out_sel_egr``   12723   104831   8.2     174.4   24    28    31    8     9     0     1.65      35.59
+``engine_read``   1597    17161    10.7    68.6    20    45    24    8     2     0     2.13      15.05
+``engine_write``  1153    6564     5.7     55.6    30    51    15    2     1     0     1.09      10.67
+``cm_copy``       2188    18085    8.3     68.6    20    46    23    8     2     0     1.64      15.05
+``cm_write``      1274    32023    25.1    133.0   8     26    21    34    7     3     4.88      25.92
 ================  ======  =======  ======  ======  ====  ====  ====  ====  ====  ====  ========  =======
 
 Lengths are in um per bus (total) and per segment net (mean and max), shares
@@ -228,8 +228,8 @@ the table below.
 =====================  ========  ====  ====  ====  ====  ====  ====
 Nets                   Length    M2    M3    M4    M5    M6    M7
 =====================  ========  ====  ====  ====  ====  ====  ====
-Bus nets (50,350)      767,872   15    26    23    17    17    2
-All signal nets        838,043   16    27    23    16    16    2
+Bus nets (50,954)      773,685   15    27    23    17    17    2
+All signal nets        844,038   16    27    23    16    16    2
 =====================  ========  ====  ====  ====  ====  ====  ====
 
 Lengths are in um and shares in percent. The buses hold 92% of the block's
@@ -240,9 +240,10 @@ horizontal layer open to signals. M7 carries 5% or less of every bus, and
 the north-south runs lie mostly on M3 and M5.
 
 At 1 ns every bus must cross its distance in one cycle, because no station
-has been added (section 2.2). The routed layout of run 0009 met setup at SS
-with 114.1 ps of slack in both modes (Run 0009: First Whole Sign-off Run),
-so every bus in this plan closes in one cycle without a further station.
+has been added (section 2.2). The final layout of run 0010 met setup at SS
+with 116.7 ps of slack in the flow's extracted timing (Run 0010: Route,
+Routed Repair and Sign-off, section 3), so every bus in this plan closes in
+one cycle without a further station.
 Repair inserted repeaters rather than stations, as counted in section 5.
 
 5. Repeaters
@@ -251,42 +252,45 @@ Repair inserted repeaters rather than stations, as counted in section 5.
 A repeater is any buffer or inverter on a path. It is counted by kind from
 its instance name: repair buffers (``place``, ``rebuffer``, ``split``,
 ``wire``), hold buffers (``hold``), port buffers (``input``, ``output``), and
-netlist cells (any other name). Every netlist repeater on these buses is an
-inverter, which restores the polarity of the scan flip-flops' ``QN`` outputs.
-The counts of run 0010 are listed in the table below. The per-path columns
-give the fewest and the most over all launch and capture pairs, and the
-kind columns count distinct cells on the bus.
+netlist cells (any other name). Every inverter on these buses is a netlist
+cell, which restores the polarity of the scan flip-flops' ``QN`` outputs. The
+other netlist repeaters are 20 slew repair buffers named ``load_slew``, a
+name that is not among the repair names. They lie on ``ing_xi`` (14),
+``in_sel_xi`` (3), ``out_sel_egr`` (2) and ``xi_ts`` (1). The counts of run
+0010 are listed in the table below. The per-path columns give the fewest and
+the most over all launch and capture pairs, the kind columns count distinct
+cells on the bus, and Inverter counts the inverters among them.
 
-================  ======  =========  =======  ======  =====  =====  ========  =====
-Bus               Fan-in  Repeaters  Cells    Repair  Hold   Port   Inverter  Logic
-================  ======  =========  =======  ======  =====  =====  ========  =====
-``pin_ing``       1       3 to 5     3 to 5   0       3699   1024   0         0
-``ing_xi``        16      0 to 3     3 to 6   1347    0      0      0         11264
-``xi_ts``         1       1 to 5     1 to 5   959     899    0      1024      0
-``ts_rd``         1       0 to 1     0 to 1   62      0      0      0         0
-``rd_egr``        16      0 to 3     2 to 6   1326    0      0      0         11264
-``egr_pin``       1       2          2        0       0      1024   1024      0
-``cm_station``    1       0          0        0       0      0      0         0
-``cm_in_sel``     2       0 to 2     2 to 3   15      0      0      64        128
-``cm_rd_addr``    2       0 to 3     2 to 4   28      4      0      96        192
-``cm_out_sel``    2       0 to 1     2 to 3   1       0      0      80        160
-``in_sel_xi``     4       0 to 5     4 to 10  901     0      0      64        11616
-``rd_addr_2``     1       1          1        0       0      0      96        0
-``rd_addr_ts``    1       1 to 5     1 to 5   33      100    0      96        0
-``out_sel_2``     1       1 to 2     1 to 2   0       1      0      80        0
-``out_sel_3``     1       1 to 2     1 to 2   0       2      0      80        0
-``out_sel_4``     1       1          1        0       0      0      80        0
-``out_sel_egr``   5       0 to 5     3 to 10  862     0      0      122       11639
-``engine_read``   2       0 to 2     2 to 6   44      1      0      48        992
-``engine_write``  1       0 to 1     2 to 4   31      1      0      175       688
-``cm_copy``       2       0 to 2     4 to 8   43      2      0      255       1376
-``cm_write``      1       1 to 6     1 to 6   308     332    0      256       0
-================  ======  =========  =======  ======  =====  =====  ========  =====
+================  ======  =========  =======  ======  =====  =====  =======  ========  =====
+Bus               Fan-in  Repeaters  Cells    Repair  Hold   Port   Netlist  Inverter  Logic
+================  ======  =========  =======  ======  =====  =====  =======  ========  =====
+``pin_ing``       1       4 to 6     4 to 6   0       3783   1024   0        0         0
+``ing_xi``        16      0 to 5     3 to 8   1379    0      0      14       0         11264
+``xi_ts``         1       1 to 6     1 to 6   1008    1137   0      1025     1024      0
+``ts_rd``         1       0 to 1     0 to 1   62      0      0      0        0         0
+``rd_egr``        16      0 to 3     2 to 6   1330    0      0      0        0         11264
+``egr_pin``       1       2 to 3     2 to 3   1       0      1024   1024     1024      0
+``cm_station``    1       0          0        0       0      0      0        0         0
+``cm_in_sel``     2       0 to 2     2 to 3   15      0      0      64       64        128
+``cm_rd_addr``    2       0 to 3     2 to 4   28      4      0      96       96        192
+``cm_out_sel``    2       0 to 1     2 to 3   1       0      0      80       80        160
+``in_sel_xi``     4       0 to 5     4 to 10  909     0      0      67       64        11616
+``rd_addr_2``     1       1          1        0       0      0      96       96        0
+``rd_addr_ts``    1       1 to 5     1 to 5   33      124    0      96       96        0
+``out_sel_2``     1       1 to 2     1 to 2   0       1      0      80       80        0
+``out_sel_3``     1       1 to 2     1 to 2   0       4      0      80       80        0
+``out_sel_4``     1       1 to 2     1 to 2   0       2      0      80       80        0
+``out_sel_egr``   5       0 to 5     3 to 10  880     0      0      124      122       11639
+``engine_read``   2       0 to 2     2 to 6   44      1      0      48       48        992
+``engine_write``  1       0 to 2     2 to 5   31      3      0      175      175       688
+``cm_copy``       2       0 to 2     4 to 8   43      2      0      255      255       1376
+``cm_write``      1       1 to 6     1 to 6   308     454    0      256      256       0
+================  ======  =========  =======  ======  =====  =====  =======  ========  =====
 
 Fan-in is the number of launch pins per capture pin. Cells counts every
 cell on a path, repeaters included, and Logic counts the distinct cells that
 are not repeaters. Most hold buffers sit between the ingress pins and ING
-(3,699) and on the data and address inputs of the macros (1,331), whose
+(3,783) and on the data and address inputs of the macros (1,715), whose
 typical-only views need 50 ps of hold (Run 0009: First Whole Sign-off Run,
 Diagnosis).
 
@@ -305,10 +309,10 @@ below.
 ================  ==========  ==========  ==========  =========  ======  ======
 Path              Plan um     Max um      Estimate    Repeaters  Repair  Hold
 ================  ==========  ==========  ==========  =========  ======  ======
-ING to XI         120         244         350 ps      0 to 3     1347    0
-XI to TS write    220         204         300 ps      1 to 5     959     899
+ING to XI         120         244         350 ps      0 to 5     1379    0
+XI to TS write    220         204         300 ps      1 to 6     1008    1137
 TS read to RD     local       187         240 ps      0 to 1     62      0
-RD to EGR         290         163         550 ps      0 to 3     1326    0
+RD to EGR         290         163         550 ps      0 to 3     1330    0
 ================  ==========  ==========  ==========  =========  ======  ======
 
 Plan lengths and estimates are those of the Pendant-XC Implementation Plan,
@@ -317,7 +321,7 @@ within their corrected lengths. ING to XI runs twice its planned length
 through the 16:1 selector, and TS read to RD is no longer local, with one
 repair buffer at most between the memory pin and its register. Both
 estimates were made for the planned lengths and do not cover these paths.
-Their timing is carried by the setup slack of run 0009 at SS (section 4.2),
+Their timing is carried by the setup slack of run 0010 at SS (section 4.2),
 which the bus plan does not measure per bus. Placed and routed timing per
 station at SS remains the check of finding 15.
 
@@ -326,7 +330,7 @@ station at SS remains the check of finding 15.
 
 The trace is run with ``make bus-plan``, on the final database of the flow
 unless ``BUS_DB`` and ``BUS_SPEF`` name others. It writes its tables to
-``build/bus_plan/bus_plan.txt`` and takes about 20 s. A bus fails, and the
+``build/bus_plan/bus_plan.txt`` and takes about 14 s. A bus fails, and the
 command with it, when any of the following holds:
 
 * its launch or capture pins differ in number from the widths of section 1,

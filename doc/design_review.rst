@@ -114,26 +114,29 @@ The findings are listed in the table below. Bench runs are named by their
      - Region widths derived from the synthesized area and channel pin
        counts, every third M7 track reserved, aspect ratio free within 1.8 to
        2.2.
-     - runs 0002 and 0004; the floorplan check in CI
+     - runs 0002 and 0004; the floorplan check in CI, and on the routed
+       wires, patches and hand-off abstract in run 0010
    * - 13
      - Sign-off adds macro power to the views' own clock-pin energy.
      - serious
      - The stated figures stay as added power, and the grid is sized for
        about 8.4 mA per middle memory and 7.7 mA per connection macro.
-     - flow estimate in run 0004 (1.71%); sign-off power and IR at the
-       first full pass (open)
+     - flow estimate in run 0004 (1.71%); sign-off power and static drop on
+       the routed layout in runs 0009 and 0010
    * - 14
      - The middle band is narrowest where both connection macros share a
        column.
      - minor
      - CM_A and CM_B stand in different columns.
-     - global-route congestion map (open)
+     - global route with no overflow and its congestion map in runs 0007
+       and 0010
    * - 15
      - RD to EGR and XI to TS are longer than first budgeted.
      - minor
      - Budgets corrected, both within 1 ns by estimate.
-     - placed timing at SS in runs 0002 and 0004 (ideal clocks); the bus
-       plan from the routed layout (open)
+     - placed timing at SS in runs 0002 and 0004 (ideal clocks); routed
+       timing and the Pendant-XC Bus Plan's distances and repeater counts in
+       run 0010
    * - 16
      - Two slices that receive COMMIT one cycle either side of the decision
        swap 16,384 cycles apart, so the halves of a 128-bit word come from

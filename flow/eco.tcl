@@ -19,12 +19,10 @@ read_sdc $sdc_file
 # ==========================================================================
 
 proc count_misses {} {
-  set hold 0.0
+  set hold 1.0
+  set setup 1.0
   foreach scene [sta::scenes] {
     set hold [expr {min($hold, [sta::worst_slack_scene $scene min])}]
-  }
-  set setup 0.0
-  foreach scene [sta::scenes] {
     set setup [expr {min($setup, [sta::worst_slack_scene $scene max])}]
   }
   set slews [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]

@@ -22,4 +22,5 @@ Run    Commit      Stage         WNS      TNS      Hold     Overflow  DRC    Are
 0007   f4b9aa3     detail route  +128     0        +5.0     0         0      n/a        ``0007_clock_tree_and_global_route.rst``
 0008   e87359f     netlist       n/a      n/a      n/a      n/a       n/a    n/a        ``0008_netlist_checks.rst``
 0009   588c1d9     sign-off      +114     0        -3.8     0         0      7,722      ``0009_first_whole_signoff.rst``
+0010   14156d0     sign-off      +117     0        +2.4     0         0      7,801      ``0010_route_repair_signoff.rst``
 =====  ==========  ============  =======  =======  =======  ========  =====  =========  ===========================

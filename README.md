@@ -10,47 +10,57 @@ every word to any egress lane and slot under a connection map held in two
 the pages swap at a multiframe boundary with no word lost or duplicated. A
 request/acknowledge register port on a 100 MHz management clock controls it.
 
-![Placed layout](runs/placed_0004.png)
+![Routed layout](runs/routed_0010.png)
 
 The block is specified in `doc/plan.rst` (Pendant-XC Implementation Plan) and
 `doc/interface.rst` (Pendant-XC Interface Specification). `doc/design_review.rst`
-holds the review findings and the runs that cover them.
+holds the review findings and the runs that cover them, and `doc/bus_plan.rst`
+(Pendant-XC Bus Plan) the station buses as routed.
 
 ## Status
 
-The design is not signed off. It has been taken through clock tree, global
-route and a detailed route that ended with no violations (run 0007); no
-final views, GDS or whole sign-off run exist yet. The figures below
-come from the runs named beside them, on the commit that each run record
-gives.
+The block signs off at its targets: the whole sign-off run on the final
+layout of run 0010 ended in SIGNOFF PASS in both modes at SS, TT and FF, and
+every own check of `make signoff` passed. That run was made from the working
+tree, with make rerunning the stages whose inputs had changed. One
+`make signoff` from a clean checkout has not been run in one piece. The
+figures below come from the runs named beside them, on the commit that each
+run record gives.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.0 GHz, setup slack >= 0 | +172 ps placed with ideal clocks (run 0004), +128 ps after clock tree and global route (run 0007) | runs 0004, 0007 |
-| Hold at SS and FF | >= 0 | +7.5 ps and +5.0 ps after global route, flow's own analysis | run 0007 |
-| Throughput | 1,024 Gb/s | 1,024 Gb/s | bench `workload` |
-| Frame latency | 64 + at most 11 cycles, equal on all lanes | 69 cycles, spread 0 | bench `workload` |
+| Core clock at SS, 0.63 V, 100 C | 1.0 GHz, setup slack >= 0 | +116.7 ps, both modes, extracted | run 0010 |
+| Hold at SS and FF | >= 0 | +4.8 ps at SS, +2.4 ps at FF | run 0010 |
+| Port budgets | 450 ps in, 500 ps out, 4 ns register port | met; port registers within 19.6 ps of the mean clock arrival (own limit 30 ps) | run 0010 |
+| Throughput | 1,024 Gb/s | 1,024 Gb/s | run 0010, bench `workload` |
+| Frame latency | 64 + at most 11 cycles, equal on all lanes | 69 cycles, spread 0 | run 0010, bench `workload` |
 | Middle memories | 16 (up to 17) | 16 | run 0001 |
-| Cells | about 48,000 | 47,949 synthesized, 50,574 placed | runs 0001, 0004 |
-| SLVT share | at most 25% of cells | 0% placed | run 0004 |
-| Utilization at floorplan | 46% | 46.0% (48.3% placed) | run 0004 |
-| Aspect ratio | about 2:1 | 2.01 (247.5 x 123.1 um core) | run 0004 |
-| Static IR drop | at most 2.5% per rail | estimate 1.71% VDD, 1.47% VSS (flow estimate, not sign-off) | run 0004 |
-| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 16 of 20 | run 0005 |
-| RTL coverage | 90% lines and branches | 99.0%, 98.4% | run 0005 |
-| Scan chains | 16 (15 core, 1 management), none across a domain | 16 of 16 shift correctly | run 0006 |
-| Control outputs after reset | never unknown | none unknown in four-state simulation | `make four-state` |
-| Equivalence and gate simulation | pass | equiv, rtl and gatesim pass on the placed netlist | run 0008 |
+| Cells | about 48,000 | 47,931 synthesized, 58,262 routed | run 0010 |
+| SLVT share | at most 25% of cells | 5 cells (0.0%) | run 0010 |
+| Utilization at floorplan | 46% | 46.0% (50.6% routed) | run 0010 |
+| Aspect ratio | about 2:1 | 2.01 (247.5 x 123.1 um core) | run 0010 |
+| Pins | lanes west and east in order, the rest south | as specified | run 0010 |
+| Layers | signals on M1 to M7, every third M7 track free | signals on M2 to M7, no shape on a reserved track, abstract included | run 0010 |
+| Static IR drop | at most 2.5% per rail | 1.58% VDD, 1.40% VSS, with 180.9 mW on the workload | run 0010 |
+| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 16 of 20 | run 0010 |
+| RTL coverage | 90% lines and branches | 99.0%, 98.4% | run 0010 |
+| Scan chains | 16 (15 core, 1 management), none across a domain | 16 of 16 shift correctly in the final netlist | run 0010 |
+| Control outputs after reset | never unknown | none unknown in four-state simulation | run 0010 |
+| Equivalence and gate simulation | pass | equiv, rtl and gatesim pass on the final netlist | run 0010 |
+| DRC and LVS | clean | clean on the 68 of 338 windows that the deck ran on; metal traced to the cells' pins | run 0010 |
+
+Memory paths and power rest on the memories' typical-only views and are
+estimates. Open items and known weaknesses stand in `signoff/pending`.
 
 ### Closed and open
 
-As of commit 32d20db these are closed: the specification and review table,
+As of commit 3d92f30 these are closed: the specification and review table,
 the reference model, the full-size RTL at 16 middles, the testbench with its
-ten runs, the constraints of both modes, the flow through placement with scan
-stitching, and the checks that CI runs. The clock tree and global route have
-run with no overflow and positive setup and hold at both corners, and
-detailed routing ended with no violations (run 0007), but routed timing,
-the final views, GDS and a whole sign-off run are open. Open items stand in `signoff/pending`.
+ten runs, the constraints of both modes, the flow from synthesis to GDS with
+scan stitching, clock tree, routing and routed repair, the hand-off views,
+the bus plan, and the checks that CI and `make signoff` run. Open are a
+clean-checkout `make signoff` in one piece, DRC over every window of the
+die, and the items in `signoff/pending`.
 
 ## RTL freeze
 
@@ -76,7 +86,21 @@ command's early check on the placed database. Each own check also runs once
 on a bad input and must fail there. It takes about 20 minutes on 8 threads.
 
 `make place` rebuilds synthesis, floorplan, power grid, scan and placement
-from a clean checkout into `build/flow/`.
+from a clean checkout into `build/flow/`. `make final` continues through
+the clock tree, global and detailed route, routed repair (`eco`), fill and
+GDS. `make handoff` writes the hand-off views into `build/handoff/`: GDS,
+LEF abstract, Liberty at SS, TT and FF, netlist, SPEF and SDC.
+
+`make signoff` builds all of that and runs the sign-off command whole
+(`signoff run signoff/pendant_xc.toml`) beside the project's own checks of
+the targets that the command does not measure: the floorplan, pin, layer
+and M7 reservation check on the routed wires and the abstract
+(`check-final`), the SLVT share (`check-vt`), clock arrival at the port
+registers (`check-clocks`), the four-state reset simulation, the scan shift
+simulation of the final netlist and the bus plan, each with its failing
+case. It takes about 3 hours from a clean checkout, most of it in detailed
+routing, and needs about 30 GB of memory. A failing own check must stand in
+`signoff/pending`.
 
 ## Tools
 
