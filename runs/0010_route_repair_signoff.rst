@@ -172,6 +172,13 @@ R13), and 28.5 mW of standard cells. Memory paths are estimates, since the
 memories' views are typical only. The deck ran on 68 of the 338 windows
 that the command draws, so the DRC pass covers that share of the die.
 
+Two more draws of the DRC windows (``--only drc --seed 2`` and ``--seed 3``)
+also passed, each on 68 windows, with 45,580 and 43,550 markers of the
+classes that stock blocks break too. A second draw of mutants
+(``--only mutants --seed 2``) passed its bars and left survivors 4, 21 and
+106, which are listed in ``signoff/pending`` until tests catch them or they
+are shown to be invisible at the pins.
+
 6. Not checked
 ==============
 

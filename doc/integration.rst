@@ -1,0 +1,103 @@
+.. ============================================================================
+.. integration.rst : notes for the chip top
+.. ============================================================================
+
+==================================
+Pendant-XC Integration Notes
+==================================
+
+``pendant_xc`` is delivered as a hardened block with the views listed below.
+The chip top places two of them, one for each 64-bit half of the port word.
+Every figure in these notes comes from the final layout of run 0010.
+
+1. Views
+========
+
+``make handoff`` writes the views into ``build/handoff/``. They are listed
+in the table below.
+
+=========================  ==================================================
+File                       Content
+=========================  ==================================================
+``pendant_xc.gds``         layout, memories as empty cells
+``pendant_xc.lef``         abstract
+``pendant_xc_ss.lib``      timing model at SS, 0.63 V, 100 C
+``pendant_xc_tt.lib``      timing model at TT
+``pendant_xc_ff.lib``      timing model at FF
+``pendant_xc.v``           final netlist, with scan
+``pendant_xc.spef``        extracted parasitics
+``pendant_xc.sdc``         constraints of both modes
+=========================  ==================================================
+
+The memories have no layout in the kit, so the top's GDS merge must accept
+``fakeregfile_128x64`` and ``fakeram7_64x256`` as empty cells, and their
+timing in the models rests on typical-only views.
+
+2. Outline and Pins
+===================
+
+The block is 251.856 by 127.44 um. Ingress lanes enter on the west edge and
+egress lanes leave on the east edge, lane 0 at the north, each in bit order.
+The frame strobes sit at the south end of their edges.
+The register port, both clocks, both resets and the scan ports are on the
+south edge, with ``clk`` near its middle.
+
+3. Routing over the Block
+=========================
+
+Signals use M2 to M7. Every third M7 track, counted from the core's first M7
+track, is left free for the other slice's port buses. The abstract
+obstructs M1 to M6 and M8 to M9 whole, and M7 only where the block draws
+metal, so the reserved tracks stay open in it. The floorplan check of
+``make signoff`` holds the routed wires, the router's patches and the
+abstract to the reservation. M8 and M9 carry the block's supply grid.
+
+4. Power
+========
+
+``VDD`` and ``VSS`` are pins on M9, 23 shapes each. On the testbench
+workload the block draws 180.9 mW at TT, of which 152.4 mW is memory power.
+Its own static drop, fed at those pins, is 1.58% on ``VDD`` and 1.40% on
+``VSS``. The top's grid down to the pins must stay within the rest of the
+2.5% budget, about 0.9%.
+
+5. Clocks and Timing
+====================
+
+The clock insertion delay inside the block is listed in the table below, in
+ps. The port registers lie within 19.6 ps of the mean at SS.
+
+==========  ========  ========  ========
+Clock       SS        TT        FF
+==========  ========  ========  ========
+clk         352.4     256.2     202.1
+mgmt_clk    156.1     112.1     88.0
+==========  ========  ========  ========
+
+The specification's port budgets (450 ps in, 500 ps out, 4 ns on the
+register port) are counted from the mean arrival at the registers, not from
+the clock pin, so the top must balance the mappers' and deframers' clocks to
+the block's insertion delay. The timing models state the same in terms of
+the pin. At SS, ``in_data`` needs about 166 ps of hold and allows data up to
+137 ps after the edge at ``clk``, and ``out_data`` follows ``clk`` by about
+480 ps into 15 fF.
+
+Each model was written in a session with one corner loaded, in ``func``
+with the test pins held low, and without the SDC's input driver, which the
+top adds itself.
+
+6. Test
+=======
+
+Scan runs at 100 MHz with ``scan_mode`` and ``scan_en`` high. The 16
+chains are listed in the table below. A chain with an odd number of
+inverting scan flip-flops returns its pattern inverted.
+
+=========  ==========  ========  ==========
+Chains     Clock       Length    Output
+=========  ==========  ========  ==========
+0 to 14    clk         430, 431  3, 7, 11 and 14 inverted
+15         mgmt_clk    83        inverted
+=========  ==========  ========  ==========
+
+``scan_out`` is held low outside scan mode.

@@ -14,8 +14,9 @@ request/acknowledge register port on a 100 MHz management clock controls it.
 
 The block is specified in `doc/plan.rst` (Pendant-XC Implementation Plan) and
 `doc/interface.rst` (Pendant-XC Interface Specification). `doc/design_review.rst`
-holds the review findings and the runs that cover them, and `doc/bus_plan.rst`
-(Pendant-XC Bus Plan) the station buses as routed.
+holds the review findings and the runs that cover them, `doc/bus_plan.rst`
+(Pendant-XC Bus Plan) the station buses as routed, and `doc/integration.rst`
+(Pendant-XC Integration Notes) what the chip top needs to place the block.
 
 ## Status
 
