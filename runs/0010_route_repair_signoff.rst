@@ -175,9 +175,14 @@ that the command draws, so the DRC pass covers that share of the die.
 Two more draws of the DRC windows (``--only drc --seed 2`` and ``--seed 3``)
 also passed, each on 68 windows, with 45,580 and 43,550 markers of the
 classes that stock blocks break too. A second draw of mutants
-(``--only mutants --seed 2``) passed its bars and left survivors 4, 21 and
-106, which are listed in ``signoff/pending`` until tests catch them or they
-are shown to be invisible at the pins.
+(``--only mutants --seed 2``) passed its bars (28 of 30, 19 of 20) and left
+survivors 4, 21 and 106. Mutant 4 is equivalent, since the input and output
+pages are equal whenever the output switch is low. Mutant 21 still refuses
+the CONNECT with the output error, and its extra standby read ends before
+the register port can start another command. Mutant 106 changes RESULT only
+while BUSY is high during a LOOKUP that a swap decision reruns. The
+Interface Specification does not define RESULT in that window, so no test
+was added. All three are listed in ``signoff/pending``.
 
 6. Not checked
 ==============
