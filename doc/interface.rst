@@ -140,6 +140,12 @@ While locked, the strobes are compared with their expected places.
   multiframe count goes on by one). Otherwise the candidate is dropped. A
   missing multiframe strobe changes nothing, and the multiframe count goes on.
   A multiframe candidate does not make the egress idle.
+* While a multiframe candidate is pending, a multiframe strobe at period 0
+  drops it, and one at any other period that is not 256 periods after the
+  candidate makes that period the new candidate.
+* The 256 periods are counted by the period count. A frame relock leaves a
+  multiframe candidate pending, and the relock word counts as the next period
+  (the period count goes on by one, as above).
 
 Egress frames are idle while a frame relock is pending (section 1.3). A
 frame relock and a multiframe realignment both set the flag ``RELOCKED`` in
@@ -242,6 +248,12 @@ nothing else, whatever the state of ``BUSY`` and ``PENDING``. A refused ``COMMIT
 sets ``REFUSED`` only, and is not checked for ``PAST``. A ``LOOKUP`` of the standby
 page while ``PENDING`` is high is refused.
 
+``RESULT`` is written only when a ``CONNECT``, ``DISCONNECT`` or ``LOOKUP`` ends, in
+the cycle in which ``BUSY`` falls, and keeps its value until the next of these
+ends. While ``BUSY`` is high it therefore reads the result of the previous
+command. ``COMMIT``, a refused command and an unknown opcode leave it
+unchanged.
+
 The commands are listed in the table below.
 
 ======  ==============  ==================================  =======================================
@@ -280,8 +292,8 @@ never fails, and leaves ``RESULT`` zero.
 
 ``LOOKUP`` reads the connection to the egress (lane, slot) from the page named
 by ``ARGUMENT`` bit 28. ``RESULT`` gives ``VALID`` = 1 with the in lane, in slot and
-middle memory of the connection, or ``VALID`` = 0 and zero fields when there is
-none. A ``LOOKUP`` of the active page takes up to about 140 core cycles, because
+middle memory of the connection and zero moves, or ``VALID`` = 0 and zero fields
+when there is none. A ``LOOKUP`` of the active page takes up to about 140 core cycles, because
 active words are read as the data path reads them. When a swap decision falls
 inside it, the lookup is made again, so ``RESULT`` always comes from the page
 that is active when the command ends.
