@@ -89,6 +89,12 @@ module pxc_tb;
   int               chains       = 0;
   int               refusals     = 0;
 
+  // RESULT as the last CONNECT, DISCONNECT or LOOKUP wrote it, with the
+  // bits that the command leaves undefined clear in result_known
+  logic [31:0]      result_value = 32'h0;
+  logic [31:0]      result_known = 32'hFFFF_FFFF;
+  int               result_polls = 0;
+
   function automatic int random_below(int limit);
     return int'(next_random(random_state) % longint'(limit));
   endfunction
@@ -113,6 +119,7 @@ module pxc_tb;
              port.accesses, scoreboard.frames_checked, scoreboard.idle_cycles);
     $display("CONNECT chains %0d, CONNECT refusals %0d, swaps seen in the data %0d",
              chains, refusals, scoreboard.swaps_seen);
+    $display("RESULT reads while BUSY %0d", result_polls);
     if (failures == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d checks failed", failures);
     $finish;
@@ -178,6 +185,7 @@ module pxc_tb;
     scoreboard.set_map(active_page);
     scoreboard.cancel_swap();
     lanes.strobes_on = 1'b0;
+    set_result(32'h0);
   endfunction
 
   task automatic core_reset(input int low_cycles);
@@ -293,12 +301,69 @@ module pxc_tb;
   endtask
 
   // ==========================================================================
+  // RESULT
+  // ==========================================================================
+
+  function automatic void set_result(logic [31:0] value, logic [31:0] known = 32'hFFFF_FFFF);
+    result_value = value & known;
+    result_known = known;
+  endfunction
+
+  function automatic bit is_result(logic [31:0] value, logic [31:0] expected, logic [31:0] known);
+    return (value & known) === (expected & known);
+  endfunction
+
+  task automatic check_result(input string what);
+    logic [31:0] value;
+    port.read(ADDR_RESULT, value);
+    expect_equal({"RESULT ", what}, value & result_known, result_value);
+  endtask
+
+  // Waits for BUSY to fall. RESULT is read after every STATUS poll that
+  // finds BUSY high, and with early set before the first poll as well. A
+  // RESULT read that the next poll still finds BUSY must give the previous
+  // result, the read that BUSY fell after may give either, and the read
+  // after that must give the new one.
+  task automatic finish_command(input string what, input logic [31:0] expected,
+                                input logic [31:0] known = 32'hFFFF_FFFF, input bit early = 1'b0);
+    logic [31:0] status;
+    logic [31:0] value;
+    bit          open_read = 1'b0;
+    bit          previous;
+    if (early) begin
+      port.read(ADDR_RESULT, value);
+      open_read = 1'b1;
+    end
+    for (int poll = 0; poll < 200; poll++) begin
+      port.status(status);
+      previous = is_result(value, result_value, result_known);
+      if (open_read && status[STATUS_BUSY]) begin
+        result_polls++;
+        if (!previous) begin
+          fail($sformatf("RESULT read 0x%08h while %s was BUSY, previous result 0x%08h", value, what,
+                         result_value));
+        end
+      end else if (open_read && !previous && !is_result(value, expected, known)) begin
+        fail($sformatf("RESULT read 0x%08h as %s ended, neither the previous 0x%08h nor the new 0x%08h", value,
+                       what, result_value, expected & known));
+      end
+      if (!status[STATUS_BUSY]) break;
+      port.read(ADDR_RESULT, value);
+      open_read = 1'b1;
+    end
+    if (status[STATUS_BUSY]) fail("STATUS.BUSY never fell");
+    port.read(ADDR_RESULT, value);
+    expect_equal({"RESULT of ", what}, value & known, expected & known);
+    set_result(expected, known);
+  endtask
+
+  // ==========================================================================
   // Checked commands
   // ==========================================================================
 
+  // A failed CONNECT defines only RESULT.VALID
   task automatic connect(input int in_lane, input int in_slot, input int out_lane, input int out_slot,
                          output result_t r);
-    logic [31:0] value;
     logic [31:0] flags;
     string       what;
     what = $sformatf("CONNECT (%0d, %0d) to (%0d, %0d)", in_lane, in_slot, out_lane, out_slot);
@@ -307,10 +372,8 @@ module pxc_tb;
     if (r.moves > 0) chains++;
     if (r.status != CONNECT_OK) refusals++;
     port.issue(OP_CONNECT, port.argument(in_lane, in_slot, out_lane, out_slot));
-    port.wait_idle();
-    port.read(ADDR_RESULT, value);
-    if (r.valid) expect_equal({"RESULT of ", what}, value, result_word(r));
-    else expect_equal({"RESULT.VALID of ", what}, value & 32'h8000_0000, 32'h0);
+    if (r.valid) finish_command(what, result_word(r));
+    else finish_command(what, 32'h0, 32'h1 << RESULT_VALID);
     flags = 32'h0;
     if (r.status == CONNECT_INPUT_USED) flags = 32'h1 << ERR_INPUT_USED;
     if (r.status == CONNECT_OUTPUT_USED) flags = 32'h1 << ERR_OUTPUT_USED;
@@ -318,24 +381,20 @@ module pxc_tb;
   endtask
 
   task automatic disconnect(input int out_lane, input int out_slot);
+    string what = $sformatf("DISCONNECT (%0d, %0d)", out_lane, out_slot);
     standby_page.disconnect(out_lane, out_slot);
     port.issue(OP_DISCONNECT, port.argument(0, 0, out_lane, out_slot));
-    port.wait_idle();
-    port.expect_errors(32'h0, $sformatf("DISCONNECT (%0d, %0d)", out_lane, out_slot));
+    finish_command(what, 32'h0);
+    port.expect_errors(32'h0, what);
   endtask
 
-  // The moves field of a LOOKUP result is not defined, so it is masked
   task automatic lookup(input int out_lane, input int out_slot, input bit page);
-    logic [31:0] value;
-    result_t     r;
-    string       what;
+    result_t r;
+    string   what;
     what = $sformatf("LOOKUP (%0d, %0d) of the %s page", out_lane, out_slot, page_name(page));
     r = (page == PAGE_ACTIVE) ? active_page.lookup(out_lane, out_slot) : standby_page.lookup(out_lane, out_slot);
     port.issue(OP_LOOKUP, port.argument(0, 0, out_lane, out_slot, page));
-    port.wait_idle();
-    port.read(ADDR_RESULT, value);
-    if (r.valid) expect_equal({"RESULT of ", what}, value & 32'h80FF_FFFF, result_word(r));
-    else expect_equal({"RESULT of ", what}, value, 32'h0);
+    finish_command(what, result_word(r), 32'hFFFF_FFFF, page == PAGE_ACTIVE);
     port.expect_errors(32'h0, what);
   endtask
 

@@ -166,8 +166,9 @@ interface pxc_tb_lanes (input logic clk);
       end
     end
 
-    // Multiframe strobe, read at slot 0 only
-    if (slot == 0 && !relock) begin
+    // Multiframe strobe, read at slot 0 only. The candidate ages with the
+    // period count, so a relock word counts as one period.
+    if (slot == 0) begin
       if (mf_candidate) mf_candidate_age++;
       if (fs && mfs && period != 0) begin
         if (mf_candidate && mf_candidate_age == PERIODS) begin
@@ -177,7 +178,6 @@ interface pxc_tb_lanes (input logic clk);
           mf_relock = 1'b1;
           mf_relocks++;
         end else begin
-          if (mf_candidate) fail("bench schedule: second multiframe candidate");
           mf_candidate = 1'b1;
           mf_candidate_age = 0;
         end

@@ -186,11 +186,16 @@ module pxc_tb_runs_control;
     if (!late) fail("COMMIT AT arriving at the decision point swapped");
 
     // AT for a future multiframe, with a LOOKUP of the active page running
-    // across its decision point. Either page may answer, but not a mix.
+    // across its decision point. The lookup is made again after the swap,
+    // so RESULT holds the previous result while BUSY is high and then gives
+    // the page that is active when BUSY falls, never a mix.
     begin
       int          target;
       logic [31:0] old_answer;
       logic [31:0] new_answer;
+      logic [31:0] status;
+      logic [31:0] open_read;
+      bit          swapped_while_busy = 1'b0;
       load_other_map();
       target = pxc_tb.lanes.multiframe + 2;
       pxc_tb.port.write(ADDR_COMMAND, pxc_tb.port.command_word(OP_COMMIT, 1'b1, target));
@@ -198,18 +203,47 @@ module pxc_tb_runs_control;
       pxc_tb.port.expect_errors(32'h0, "COMMIT AT a future multiframe");
       old_answer = result_word(pxc_tb.active_page.lookup(0, 5));
       new_answer = result_word(pxc_tb.standby_page.lookup(0, 5));
+      if (old_answer == new_answer || pxc_tb.is_result(old_answer, pxc_tb.result_value, pxc_tb.result_known)) begin
+        fail("bench: the LOOKUP across a swap cannot tell the previous result and both pages apart");
+      end
       pxc_tb.port.write(ADDR_ARGUMENT, pxc_tb.port.argument(0, 0, 0, 5, PAGE_ACTIVE));
-      pxc_tb.align_request(pxc_tb.lanes.decision_cycle(target) - 30);
+
+      // Requested 50 cycles ahead of the decision point, so that the swap
+      // falls inside the first lookup and the polls meet the second
+      pxc_tb.align_request(pxc_tb.lanes.decision_cycle(target) - 50);
       pxc_tb.port.write(ADDR_COMMAND, pxc_tb.port.command_word(OP_LOOKUP));
-      pxc_tb.port.wait_idle();
+
+      // RESULT and STATUS in turn until BUSY falls
+      for (int poll = 0; poll < 20; poll++) begin
+        pxc_tb.port.read(ADDR_RESULT, open_read);
+        pxc_tb.port.status(status);
+        if (!status[STATUS_BUSY]) break;
+        pxc_tb.result_polls++;
+        if (!pxc_tb.is_result(open_read, pxc_tb.result_value, pxc_tb.result_known)) begin
+          fail($sformatf("RESULT read 0x%08h while a LOOKUP across a swap was BUSY, previous result 0x%08h",
+                         open_read, pxc_tb.result_value));
+        end
+        if (status[STATUS_ACTIVE] != pxc_tb.active_bit) swapped_while_busy = 1'b1;
+      end
+      if (status[STATUS_BUSY]) fail("STATUS.BUSY never fell after a LOOKUP across a swap");
+      if (!swapped_while_busy) fail("bench: no poll found the LOOKUP across a swap still BUSY after the swap");
+
       pxc_tb.port.read(ADDR_RESULT, value);
-      value &= 32'h80FF_FFFF;
       if (value != old_answer && value != new_answer) begin
         fail($sformatf("LOOKUP across a swap gave 0x%08h, from neither page (0x%08h or 0x%08h)",
                        value, old_answer, new_answer));
+      end else if (swapped_while_busy && value != new_answer) begin
+        fail("LOOKUP across a swap was still BUSY after the swap, but answered from the old page");
+      end else if (status[STATUS_ACTIVE] == pxc_tb.active_bit && value != old_answer) begin
+        fail("LOOKUP across a swap ended before the swap, but answered from the new page");
+      end
+      if (!pxc_tb.is_result(open_read, pxc_tb.result_value, pxc_tb.result_known) && open_read != value) begin
+        fail($sformatf("RESULT read 0x%08h as the LOOKUP across a swap ended, not 0x%08h before or 0x%08h after",
+                       open_read, pxc_tb.result_value, value));
       end
       note($sformatf("LOOKUP of the active page across a swap answered from the %s page",
                      (value == new_answer) ? "new" : "old"));
+      pxc_tb.set_result(value);
       pxc_tb.port.expect_errors(32'h0, "LOOKUP across a swap");
       pxc_tb.wait_swap(target, target, swap_mf);
       pxc_tb.confirm_swap(swap_mf);

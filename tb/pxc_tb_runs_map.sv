@@ -257,6 +257,7 @@ module pxc_tb_runs_map;
     expected = '{CONNECT_OK, 1'b1, 0, 1, 0, 127};
     pxc_tb.port.read(ADDR_RESULT, value);
     expect_equal({"RESULT of ", what}, value & 32'hFF00_03FF, result_word(expected));
+    pxc_tb.set_result(result_word(expected), 32'hFF00_03FF);
     pxc_tb.port.expect_errors(32'h0, what);
   endtask
 

@@ -122,6 +122,7 @@ module pxc_tb_runs_reset;
     r = pxc_tb.standby_page.connect(0, 0, 0, 0);
     pxc_tb.port.wait_idle();
     pxc_tb.port.check(ADDR_RESULT, result_word(r), "RESULT of a CONNECT issued across a core reset");
+    pxc_tb.set_result(result_word(r));
     pxc_tb.port.expect_errors(32'h0, "CONNECT issued across a core reset");
     pxc_tb.compare_word(0, PAGE_STANDBY, pxc_tb.standby_page.words[0], "CONNECT issued across a core reset");
 
@@ -351,6 +352,7 @@ module pxc_tb_runs_reset;
     @(negedge pxc_tb.mgmt_clk);
     pxc_tb.port.wait_idle();
     pxc_tb.port.check(ADDR_RESULT, result_word(r), "RESULT of a CONNECT across a management reset");
+    pxc_tb.set_result(result_word(r));
     pxc_tb.port.expect_errors(32'h0, "CONNECT across a management reset");
     pxc_tb.compare_page(PAGE_STANDBY, pxc_tb.standby_page, "CONNECT across a management reset");
 

@@ -153,9 +153,7 @@ module pxc_tb_runs_timing;
     if (pxc_tb.lanes.mf_relocks != 1) fail("bench: model did not relock the multiframe");
     expect_equal("model multiframe after the multiframe relock", 32'(pxc_tb.lanes.multiframe), 32'd4);
     check_multiframe("after the multiframe relock");
-    pxc_tb.port.take_errors(value);
-    if ((value & ~(32'h1 << ERR_RELOCKED)) != 32'h0) fail($sformatf("ERROR 0x%08h after a multiframe relock", value));
-    note($sformatf("RELOCKED after a multiframe relock: %0d", value[ERR_RELOCKED]));
+    pxc_tb.port.expect_errors(32'h1 << ERR_RELOCKED, "multiframe relock");
 
     // Every word of the next page differs in its reserved bits, so a copy
     // left incomplete shows in a raw read
@@ -206,16 +204,53 @@ module pxc_tb_runs_timing;
       check_multiframe("after a dropped multiframe candidate");
       pxc_tb.port.expect_errors(32'h0, "dropped multiframe candidate");
 
+      // Multiframe candidates at periods 70 and 120, the second replacing
+      // the first
+      pxc_tb.lanes.force_strobes(pxc_tb.lanes.predict_cycle(mf + 1, 70, 0), 1'b1, 1'b1);
+      pxc_tb.lanes.force_strobes(pxc_tb.lanes.predict_cycle(mf + 1, 120, 0), 1'b1, 1'b1);
+
+      // Strobes move 20 cycles late at period 160: a frame relock with the
+      // multiframe candidate pending
+      e = pxc_tb.lanes.predict_cycle(mf + 1, 160, 0);
+      pxc_tb.lanes.wait_until(e - SLOTS + 4);
+      pxc_tb.lanes.frame_phase = pxc_tb.lanes.floor_mod(pxc_tb.lanes.frame_phase + 20, SLOTS);
+      pxc_tb.lanes.wait_until(e + 20 + 3 * SLOTS);
+      if (pxc_tb.lanes.relocks != 3) fail("bench: model did not relock with a multiframe candidate pending");
+      if (!pxc_tb.lanes.mf_candidate) fail("bench: model dropped the multiframe candidate at a frame relock");
+      check_multiframe("after a frame relock with a multiframe candidate pending");
+      pxc_tb.port.expect_errors(32'h1 << ERR_RELOCKED, "frame relock with a multiframe candidate pending");
+
       // A frame relock whose word becomes period 0 of the next multiframe
       e = pxc_tb.lanes.predict_cycle(mf + 1, PERIODS - 2, 30);
       pxc_tb.lanes.wait_until(e - 50);
       pxc_tb.lanes.frame_phase = pxc_tb.lanes.floor_mod(e, SLOTS);
       pxc_tb.lanes.wait_until(e + 3 * SLOTS);
-      if (pxc_tb.lanes.relocks != 3) fail("bench: model did not relock onto period 0");
+      if (pxc_tb.lanes.relocks != 4) fail("bench: model did not relock onto period 0");
       expect_equal("model multiframe after a relock onto period 0", 32'(pxc_tb.lanes.multiframe), 32'(mf + 2));
       check_multiframe("after a relock onto period 0");
       pxc_tb.port.expect_errors(32'h1 << ERR_RELOCKED, "relock onto period 0");
-      pxc_tb.lanes.wait_until(pxc_tb.lanes.predict_cycle(mf + 2, 2, 0));
+
+      // in_mfs 256 periods after the candidate at period 120, counting both
+      // relock words: the multiframe realigns
+      e = pxc_tb.lanes.predict_cycle(mf + 2, 120, 0);
+      pxc_tb.lanes.force_strobes(e, 1'b1, 1'b1);
+      pxc_tb.lanes.wait_until(e + 2 * SLOTS);
+      if (pxc_tb.lanes.mf_relocks != 2) fail("bench: model did not realign on the replacing multiframe candidate");
+      expect_equal("model multiframe after a realignment across relocks", 32'(pxc_tb.lanes.multiframe), 32'(mf + 3));
+      check_multiframe("after a replacing candidate repeated across two frame relocks");
+      pxc_tb.port.expect_errors(32'h1 << ERR_RELOCKED, "replacing multiframe candidate repeated across frame relocks");
+
+      // A candidate at period 20 that the regular in_mfs drops. in_mfs 256
+      // periods after it is a new candidate, and nothing moves.
+      pxc_tb.lanes.force_strobes(pxc_tb.lanes.predict_cycle(mf + 3, 20, 0), 1'b1, 1'b1);
+      e = pxc_tb.lanes.predict_cycle(mf + 4, 20, 0);
+      pxc_tb.lanes.force_strobes(e, 1'b1, 1'b1);
+      pxc_tb.lanes.wait_until(e + 4 * SLOTS);
+      if (pxc_tb.lanes.mf_relocks != 2 || !pxc_tb.lanes.mf_candidate) begin
+        fail("bench: model did not take in_mfs after a dropped candidate as a new candidate");
+      end
+      check_multiframe("after in_mfs 256 periods after a dropped candidate");
+      pxc_tb.port.expect_errors(32'h0, "in_mfs 256 periods after a dropped multiframe candidate");
     end
   endtask
 
