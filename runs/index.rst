@@ -23,4 +23,5 @@ Run    Commit      Stage         WNS      TNS      Hold     Overflow  DRC    Are
 0008   e87359f     netlist       n/a      n/a      n/a      n/a       n/a    n/a        ``0008_netlist_checks.rst``
 0009   588c1d9     sign-off      +114     0        -3.8     0         0      7,722      ``0009_first_whole_signoff.rst``
 0010   14156d0     sign-off      +117     0        +2.4     0         0      7,801      ``0010_route_repair_signoff.rst``
+0011   f2b351d     sign-off      +117     0        +2.4     0         0      7,801      ``0011_clean_checkout_signoff.rst``
 =====  ==========  ============  =======  =======  =======  ========  =====  =========  ===========================

@@ -20,48 +20,48 @@ holds the review findings and the runs that cover them, `doc/bus_plan.rst`
 
 ## Status
 
-The block signs off at its targets: the whole sign-off run on the final
-layout of run 0010 ended in SIGNOFF PASS in both modes at SS, TT and FF, and
-every own check of `make signoff` passed. That run was made from the working
-tree, with make rerunning the stages whose inputs had changed. One
-`make signoff` from a clean checkout has not been run in one piece. The
-figures below come from the runs named beside them, on the commit that each
-run record gives.
+The block signs off at its targets. One `make signoff` from a clean
+checkout of commit f2b351d (run 0011) rebuilt every result in 2 h 47 min on
+12 threads and ended in SIGNOFF PASS in both modes at SS, TT and FF, with
+every own check passed. Its layout is the same as that of run 0010. The
+testbench checks added afterwards (commit 2a7bade) were run again on that
+build with the sign-off checks `bench`, `coverage`, `mutants` and `gatesim`.
+The figures below come from the runs named beside them.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.0 GHz, setup slack >= 0 | +116.7 ps, both modes, extracted | run 0010 |
-| Hold at SS and FF | >= 0 | +4.8 ps at SS, +2.4 ps at FF | run 0010 |
-| Port budgets | 450 ps in, 500 ps out, 4 ns register port | met; port registers within 19.6 ps of the mean clock arrival (own limit 30 ps) | run 0010 |
-| Throughput | 1,024 Gb/s | 1,024 Gb/s | run 0010, bench `workload` |
-| Frame latency | 64 + at most 11 cycles, equal on all lanes | 69 cycles, spread 0 | run 0010, bench `workload` |
+| Core clock at SS, 0.63 V, 100 C | 1.0 GHz, setup slack >= 0 | +116.7 ps, both modes, extracted | run 0011 |
+| Hold at SS and FF | >= 0 | +4.8 ps at SS, +2.4 ps at FF | run 0011 |
+| Port budgets | 450 ps in, 500 ps out, 4 ns register port | met; port registers within 19.6 ps of the mean clock arrival (own limit 30 ps) | run 0011 |
+| Throughput | 1,024 Gb/s | 1,024 Gb/s | run 0011, bench `workload` |
+| Frame latency | 64 + at most 11 cycles, equal on all lanes | 69 cycles, spread 0 | run 0011, bench `workload` |
 | Middle memories | 16 (up to 17) | 16 | run 0001 |
-| Cells | about 48,000 | 47,931 synthesized, 58,262 routed | run 0010 |
-| SLVT share | at most 25% of cells | 5 cells (0.0%) | run 0010 |
-| Utilization at floorplan | 46% | 46.0% (50.6% routed) | run 0010 |
-| Aspect ratio | about 2:1 | 2.01 (247.5 x 123.1 um core) | run 0010 |
-| Pins | lanes west and east in order, the rest south | as specified | run 0010 |
-| Layers | signals on M1 to M7, every third M7 track free | signals on M2 to M7, no shape on a reserved track, abstract included | run 0010 |
-| Static IR drop | at most 2.5% per rail | 1.58% VDD, 1.40% VSS, with 180.9 mW on the workload | run 0010 |
-| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 16 of 20 | run 0010 |
-| RTL coverage | 90% lines and branches | 99.0%, 98.4% | run 0010 |
-| Scan chains | 16 (15 core, 1 management), none across a domain | 16 of 16 shift correctly in the final netlist | run 0010 |
-| Control outputs after reset | never unknown | none unknown in four-state simulation | run 0010 |
-| Equivalence and gate simulation | pass | equiv, rtl and gatesim pass on the final netlist | run 0010 |
-| DRC and LVS | clean | clean on the 68 of 338 windows that the deck ran on; metal traced to the cells' pins | run 0010 |
+| Cells | about 48,000 | 47,931 synthesized, 58,262 routed | run 0011 |
+| SLVT share | at most 25% of cells | 5 cells (0.0%) | run 0011 |
+| Utilization at floorplan | 46% | 46.0% (50.6% routed) | run 0011 |
+| Aspect ratio | about 2:1 | 2.01 (247.5 x 123.1 um core) | run 0011 |
+| Pins | lanes west and east in order, the rest south | as specified | run 0011 |
+| Layers | signals on M1 to M7, every third M7 track free | signals on M2 to M7, no shape on a reserved track, abstract included | run 0011 |
+| Static IR drop | at most 2.5% per rail | 1.58% VDD, 1.40% VSS, with 180.9 mW on the workload | run 0011 |
+| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 16 of 20 | run 0011 |
+| RTL coverage | 90% lines and branches | 99.0%, 98.4% | run 0011 |
+| Scan chains | 16 (15 core, 1 management), none across a domain | 16 of 16 shift correctly in the final netlist | run 0011 |
+| Control outputs after reset | never unknown | none unknown in four-state simulation | run 0011 |
+| Equivalence and gate simulation | pass | equiv, rtl and gatesim pass on the final netlist | run 0011 |
+| DRC and LVS | clean | clean on the 68 of 338 windows that the deck ran on; metal traced to the cells' pins | run 0011 |
 
 Memory paths and power rest on the memories' typical-only views and are
 estimates. Open items and known weaknesses stand in `signoff/pending`.
 
 ### Closed and open
 
-As of commit 3d92f30 these are closed: the specification and review table,
+As of run 0011 these are closed: the specification and review table,
 the reference model, the full-size RTL at 16 middles, the testbench with its
 ten runs, the constraints of both modes, the flow from synthesis to GDS with
 scan stitching, clock tree, routing and routed repair, the hand-off views,
-the bus plan, and the checks that CI and `make signoff` run. Open are a
-clean-checkout `make signoff` in one piece, DRC over every window of the
-die, and the items in `signoff/pending`.
+the bus plan, the checks that CI and `make signoff` run, and a
+clean-checkout `make signoff` in one piece. Open are DRC over every window
+of the die and the items in `signoff/pending`.
 
 ## RTL freeze
 
@@ -99,8 +99,9 @@ and M7 reservation check on the routed wires and the abstract
 (`check-final`), the SLVT share (`check-vt`), clock arrival at the port
 registers (`check-clocks`), the four-state reset simulation, the scan shift
 simulation of the final netlist and the bus plan, each with its failing
-case. It takes about 3 hours from a clean checkout, most of it in detailed
-routing, and needs about 30 GB of memory. A failing own check must stand in
+case. From a clean checkout it took 2 h 47 min on 12 threads (run 0011),
+most of it in detailed routing and the routed repair, and its largest
+process reached 30.3 GB. A failing own check must stand in
 `signoff/pending`.
 
 ## Tools
