@@ -122,6 +122,31 @@ caught by the ``commit_window`` run. Mutants 4 and 21 of the review draw and
 98, 104, 105 and 108 of the default draw survive, as reasoned in runs 0005
 and 0010.
 
-Not checked: the DRC deck over all 338 windows (three draws of 68 have
-been run), and the whole sign-off run at commit 2a7bade, of which only the
-checks above were repeated.
+4. DRC draws
+============
+
+The sign-off DRC check runs the deck on 68 of the die's 338 windows of
+10 um, and ``--seed`` draws others. Seventeen more draws (``--only drc
+--seed 4`` to ``--seed 20``, on the clean build, 5 to 11 minutes each) were
+all clean, as were the default draw of this run and the draws with seeds 2
+and 3 of run 0010:
+
+.. code-block:: text
+
+   seed 4: PASS  drc          3 of 3 items passed, 641 s
+   ...
+   seed 20: PASS  drc          3 of 3 items passed, 302 s
+
+``scripts/drc_windows.py`` places each draw's window clips on the die's grid
+of 26 by 13 windows and counts them:
+
+.. code-block:: text
+
+   236 of 338 windows checked in 20 draws
+
+The draws are not uniform. The 102 windows not yet drawn lie mostly along
+the bottom and top edges of the die, where the memories stand.
+
+Not checked: the DRC deck over the remaining 102 windows, and the whole
+sign-off run at commit 2a7bade, of which only the checks of section 3 were
+repeated.

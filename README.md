@@ -48,7 +48,7 @@ The figures below come from the runs named beside them.
 | Scan chains | 16 (15 core, 1 management), none across a domain | 16 of 16 shift correctly in the final netlist | run 0011 |
 | Control outputs after reset | never unknown | none unknown in four-state simulation | run 0011 |
 | Equivalence and gate simulation | pass | equiv, rtl and gatesim pass on the final netlist | run 0011 |
-| DRC and LVS | clean | clean on the 68 of 338 windows that the deck ran on; metal traced to the cells' pins | run 0011 |
+| DRC and LVS | clean | clean on each of 20 draws of 68 windows, 236 of the 338 windows in all; metal traced to the cells' pins | run 0011 |
 
 Memory paths and power rest on the memories' typical-only views and are
 estimates. Open items and known weaknesses stand in `signoff/pending`.
@@ -60,8 +60,9 @@ the reference model, the full-size RTL at 16 middles, the testbench with its
 ten runs, the constraints of both modes, the flow from synthesis to GDS with
 scan stitching, clock tree, routing and routed repair, the hand-off views,
 the bus plan, the checks that CI and `make signoff` run, and a
-clean-checkout `make signoff` in one piece. Open are DRC over every window
-of the die and the items in `signoff/pending`.
+clean-checkout `make signoff` in one piece. Open are DRC over the 102
+windows of the die that no draw has reached yet, and the items in
+`signoff/pending`.
 
 ## RTL freeze
 
