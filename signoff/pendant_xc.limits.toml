@@ -71,3 +71,9 @@ max = 75
 [[goal]]
 figure = "bench_frame_latency_spread_cycles"
 max = 0
+
+# Outline at the specification's 46% starting utilization, about 2:1
+# (251.856 x 127.44 um die at RTL freeze)
+[[goal]]
+figure = "die_area_um2"
+max = 32100
