@@ -25,14 +25,46 @@ proc corner_view {corner} {
 set clock_buffers   {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set macro_clock_buffer BUFx12_ASAP7_75t_L
-set macro_clock_late  15
 set clock_wire_layer  M5
+
+# The memories' 50 ps hold under their 10% derate needed about 1,300 hold
+# buffers on the write data and read addresses when they were clocked with
+# the registers. Their clock pins are fed from this level of the register
+# tree instead, which puts them about 30 ps at SS ahead of the registers'
+# mean. The memory input paths have about 390 ps of setup slack at SS, and
+# the read paths gain what the inputs give.
+set macro_clock_level 3
+
+# ==========================================================================
+# Hold repair
+# ==========================================================================
+
+# With a zero minimum input delay from the mean arrival, the lane and
+# register inputs need about 31 ps at FF beyond a plain port buffer, which
+# took 3.7 buffers a bit. Their port buffers become delay cells instead.
+set port_delay_cell HB4xp67_ASAP7_75t_R
+set delayed_inputs  {in_* reg_req reg_we reg_addr[*] reg_wdata[*]}
+
+# Hold repair may use the delay cells, which the platform's list bars with
+# the other weak cells, so that one cell stands where a string of buffers
+# would.
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+
+proc repair_hold {margin} {
+  global dont_use hold_cells
+  foreach pattern $hold_cells {
+    unset_dont_use [get_lib_cells */$pattern]
+  }
+  repair_timing -hold -hold_margin $margin
+  set_dont_use $dont_use
+}
+
 set hold_margin       5
 
-# Extracted routes moved the memory inputs' hold by up to 9 ps and the
-# slew of long nets by up to 16% from their global-route estimates, so
-# the repair at global route keeps these margins.
-set route_hold_margin 10
+# Extracted routes moved hold by 6 to 8 ps from the global-route estimate
+# in run 0010, and the slew of long nets by up to 16%, so the repair at
+# global route keeps these margins.
+set route_hold_margin 8
 set route_slew_margin 20
 
 # ==========================================================================
@@ -203,6 +235,27 @@ proc report_cell_counts {channel} {
   puts $channel [format "%-24s %10.1f %%" "utilization" [expr {100.0 * ($area + $macro_area) / $core_area}]]
 }
 
+# Arrival at the port registers by group, against the registers' mean.
+proc report_port_groups {channel} {
+  set groups [list ingress [get_fanout -from [get_ports {in_*}] -endpoints_only -flat -only_cells] \
+                   egress [get_fanin -to [get_ports {out_*}] -startpoints_only -flat -only_cells]]
+  puts $channel [format "%-9s %-6s %7s %9s %9s" group corner flops earliest latest]
+  foreach corner [string tolower $::closure_corners] {
+    set mean [mean_clock_arrival clk $corner]
+    foreach {group cells} $groups {
+      set offsets {}
+      foreach pin [get_pins -of_objects $cells -filter "is_clock"] {
+        set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+        if {[dict exists $times clk $corner]} {
+          lappend offsets [expr {[dict get $times clk $corner] * 1e12 - $mean}]
+        }
+      }
+      puts $channel [format "%-9s %-6s %7d %+9.1f %+9.1f" $group $corner [llength $offsets] \
+        [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+    }
+  }
+}
+
 proc report_closure {file title} {
   set channel [open $file w]
   puts $channel "$title\n"
@@ -210,6 +263,8 @@ proc report_closure {file title} {
   puts $channel ""
   puts $channel "Clock arrival in ps (ports and macros: farthest from the mean)"
   report_clock_arrivals $channel
+  puts $channel "\nLane port registers against the mean in ps"
+  report_port_groups $channel
   puts $channel "\nSlack in ps, test pins free"
   report_slack_table $channel
   close $channel

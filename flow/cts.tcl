@@ -47,41 +47,12 @@ proc driver_of {net} {
   return NULL
 }
 
-# The net above a leaf, through tree buffers only.
-proc tree_source {net} {
-  while {[set driver [driver_of $net]] ne "NULL"} {
-    set inst [$driver getInst]
-    if {![string match BUF* [[$inst getMaster] getName]]} break
-    set net [[$inst findITerm A] getNet]
-  }
-  return [$net getName]
-}
-
-set leaves {}
-foreach net [$block getNets] {
-  set driver [driver_of $net]
-  if {$driver eq "NULL" || ![string match clkbuf* [[$driver getInst] getName]]} continue
-  set flops 0
-  foreach iterm [$net getITerms] {
-    if {[string match SDF* [[[$iterm getInst] getMaster] getName]]} {
-      incr flops
-    }
-  }
-  if {$flops} {
-    lassign [$driver getAvgXY] found x y
-    lappend leaves [list [tree_source $net] $x $y $driver]
-  }
-}
-
 # A memory's 25 fF clock pins would slow a shared leaf by about 90 ps.
-# Each memory gets a buffer of its own instead, beside its pins and fed
-# from the net above the nearest leaf, so that its pins sit at about the
-# level of that leaf's flops.
+# Each memory gets a buffer of its own instead, beside its pins.
 set macro_groups [dict create]
 foreach entry $macro_clocks {
   lassign $entry iterm source
   dict lappend macro_groups [[$iterm getInst] getName] $iterm
-  dict set macro_sources [[$iterm getInst] getName] $source
 }
 
 set buffer_master [[ord::get_db] findMaster $macro_clock_buffer]
@@ -95,62 +66,67 @@ dict for {name iterms} $macro_groups {
     set pin_x [expr {$pin_x + $x / [llength $iterms]}]
     set pin_y [expr {$pin_y + $y / [llength $iterms]}]
   }
-  set best ""
-  foreach leaf $leaves {
-    lassign $leaf root x y driver
-    if {$root ne [dict get $macro_sources $name]} continue
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$best eq "" || $distance < $best} {
-      set best $distance
-      set chosen $driver
-    }
-  }
-  if {$best eq ""} {
-    error "no register leaf of [dict get $macro_sources $name] for $name"
-  }
-  set feed [[[$chosen getInst] findITerm A] getNet]
   set buffer [odb::dbInst_create $block $buffer_master clkbuf_macro_$count]
   set net [odb::dbNet_create $block clknet_macro_$count]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect $feed
   [$buffer findITerm Y] connect $net
   foreach iterm $iterms {
     $iterm connect $net
   }
   $buffer setLocation [expr {round($pin_x)}] [expr {round($pin_y)}]
   $buffer setPlacementStatus PLACED
-  lappend macro_buffers [list $buffer [dict get $macro_sources $name] $name]
+  lappend macro_buffers [list $buffer $name]
   incr count
 }
-global_connect
 
-# The 50 fF of a middle memory's pins make its buffer slower than a
-# register leaf. A buffer whose pins land more than half a tree level
-# after the registers' mean is fed from one level higher.
-for {set round 0} {$round < 3} {incr round} {
-  estimate_parasitics -placement
-  set moved 0
-  set means {}
-  foreach entry $macro_buffers {
-    lassign $entry buffer clock
-    if {![dict exists $means $clock]} {
-      dict set means $clock [mean_clock_arrival $clock ss]
-    }
-    set mean [dict get $means $clock]
-    set output [get_pins [$buffer getName]/Y]
-    set arrival [dict get [::clock_arrival::at_vertex [lindex [$output vertices] 0] rise] $clock ss]
-    set late [expr {$arrival * 1e12 - $mean}]
-    set input [$buffer findITerm A]
-    set upper [driver_of [$input getNet]]
-    if {$late > $macro_clock_late && $upper ne "NULL" && [string match clkbuf* [[$upper getInst] getName]]} {
-      set feed [[[$upper getInst] findITerm A] getNet]
-      $input disconnect
-      $input connect $feed
-      incr moved
+# Latest arrival (ps) at the memory clock pins behind a buffer.
+proc macro_pin_arrival {buffer clock corner} {
+  set latest ""
+  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    set arrival [expr {[dict get $found $clock $corner] * 1e12}]
+    if {$latest eq "" || $arrival > $latest} {
+      set latest $arrival
     }
   }
-  if {!$moved} break
+  return $latest
 }
+
+# Each memory's buffer is fed from the nearest net of the register tree's
+# third level, which takes two or three memories each. Feeds found by
+# walking up from the nearest leaf reached far nets, whose wire made some
+# memories late at FF, and feeds on the second level loaded its nets so
+# unevenly that the registers spread by 20 ps more.
+set feeds {}
+foreach net [$block getNets] {
+  set driver [driver_of $net]
+  if {$driver ne "NULL" && [regexp "^clkbuf_${macro_clock_level}_\\d+_0_clk_regs\$" [[$driver getInst] getName]]} {
+    lappend feeds $net
+  }
+}
+if {![llength $feeds]} {
+  error "the register tree has no level $macro_clock_level"
+}
+foreach entry $macro_buffers {
+  lassign $entry buffer
+  lassign [$buffer getLocation] x y
+  set best ""
+  foreach net $feeds {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      lassign [$iterm getAvgXY] found load_x load_y
+      set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
+      if {$best eq "" || $distance < $best} {
+        set best $distance
+        set chosen $net
+      }
+    }
+  }
+  [$buffer findITerm A] connect $chosen
+}
+global_connect
 
 detailed_placement
 estimate_parasitics -placement
@@ -164,11 +140,32 @@ read_sdc $sdc_file
 report_closure $out_dir/cts_pre_repair.rpt "Clock tree before repair"
 
 # ==========================================================================
+# Delay cells at the lane and register inputs
+# ==========================================================================
+
+set swapped 0
+foreach port [get_ports $delayed_inputs] {
+  set bterm [$block findBTerm [get_full_name $port]]
+  set iterms [[$bterm getNet] getITerms]
+  if {[llength $iterms] != 1} {
+    error "[get_full_name $port] drives [llength $iterms] pins, not one port buffer"
+  }
+  set buffer [[lindex $iterms 0] getInst]
+  if {![string match BUF* [[$buffer getMaster] getName]]} {
+    error "[get_full_name $port] is not buffered"
+  }
+  replace_cell [get_cells [$buffer getName]] $port_delay_cell
+  incr swapped
+}
+puts "cts: $swapped port buffers made $port_delay_cell"
+estimate_parasitics -placement
+
+# ==========================================================================
 # Repair
 # ==========================================================================
 
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 
 detailed_placement
 check_placement -verbose
@@ -183,19 +180,19 @@ write_db $out_dir/cts.odb
 
 report_closure $out_dir/cts.rpt "Clock tree after repair, placement parasitics"
 set channel [open $out_dir/cts.rpt a]
-puts $channel "\nMemory clock pins against the registers' mean arrival in ps"
+puts $channel "\nMemory clock pins (latest) against the registers' mean arrival in ps"
 puts $channel [format "%-34s %-18s %-28s %8s %8s" memory buffer "fed from" ss ff]
 set means {}
 foreach corner {ss ff} {
   dict set means $corner [mean_clock_arrival clk $corner]
 }
 foreach entry $macro_buffers {
-  lassign $entry buffer clock name
+  lassign $entry buffer name
+  set clock clk
   set feed [[driver_of [[$buffer findITerm A] getNet]] getInst]
-  set arrivals [::clock_arrival::at_vertex [lindex [[get_pins [$buffer getName]/Y] vertices] 0] rise]
   set row [list $name [$buffer getName] [$feed getName]]
   foreach corner {ss ff} {
-    lappend row [expr {[dict get $arrivals $clock $corner] * 1e12 - [dict get $means $corner]}]
+    lappend row [expr {[macro_pin_arrival $buffer $clock $corner] - [dict get $means $corner]}]
   }
   puts $channel [format "%-34s %-18s %-28s %+8.1f %+8.1f" {*}$row]
 }

@@ -37,7 +37,7 @@ proc unbuffered_ports {} {
     set net [$bterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
     foreach iterm [$net getITerms] {
-      if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
         lappend ports $bterm
         break
       }
@@ -110,7 +110,7 @@ foreach bterm $ports {
 set eco_slew_margin 10
 set eco_hold_margin 4
 repair_design -slew_margin $eco_slew_margin
-repair_timing -hold -hold_margin $eco_hold_margin
+repair_hold $eco_hold_margin
 repair_timing -setup -setup_margin $setup_margin
 
 # Only new and resized cells move.

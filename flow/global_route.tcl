@@ -54,7 +54,7 @@ route_or_stop -end_incremental
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $route_hold_margin
+repair_hold $route_hold_margin
 global_route -start_incremental
 detailed_placement
 route_or_stop -end_incremental

@@ -109,6 +109,31 @@ proc serpentine {insts} {
   return $ordered
 }
 
+# Flops behind a clock gate hang on a branch of their own, which the tree
+# balances against the free-running registers only to within about 60 ps.
+# Each stripe therefore takes the free-running flops first and then those
+# of each gate as one run, so that a chain crosses between branches once
+# per gate rather than at many neighbours, each crossing needing hold delay.
+proc clock_gate_of {inst} {
+  set driver [driver_of [[$inst findITerm CLK] getNet]]
+  if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    return [[$driver getInst] getName]
+  }
+  return ""
+}
+
+proc by_clock_gate {insts} {
+  set groups [dict create "" {}]
+  foreach inst $insts {
+    dict lappend groups [clock_gate_of $inst] $inst
+  }
+  set ordered {}
+  foreach gate [lsort [dict keys $groups]] {
+    lappend ordered {*}[serpentine [dict get $groups $gate]]
+  }
+  return $ordered
+}
+
 set core_flops {}
 set mgmt_flops {}
 foreach inst $flops {
@@ -129,9 +154,9 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
   foreach item [lrange $core_flops $first $last] {
     lappend stripe [lindex $item 1]
   }
-  lappend chains [serpentine $stripe]
+  lappend chains [by_clock_gate $stripe]
 }
-lappend chains [serpentine $mgmt_flops]
+lappend chains [by_clock_gate $mgmt_flops]
 
 # ==========================================================================
 # Stitching

@@ -49,7 +49,7 @@ if last not in instances:
 _, pins, match = instances[last]
 net = pins["SI"]
 previous = driver.get(net.strip())
-while previous is not None and instances[previous][0].startswith("BUF"):
+while previous is not None and instances[previous][0].startswith(("BUF", "HB")):
     previous = driver.get(instances[previous][1]["A"].strip())
 if previous is None or not instances[previous][0].startswith("SDFH"):
     sys.exit(f"cut_chain_link: SI of {last.strip()} is not driven from a scan flop")
