@@ -229,7 +229,12 @@ free-running clock, so a gated register is always reset.
 
 Scan chains are stitched after global placement by location. The 15 core
 chains hold about 430 flip-flops each, and the management chain holds 83.
-The four reset synchronizer flip-flops are left out of the chains.
+The four reset synchronizer flip-flops are left out of the chains. Within a
+chain, the free-running flip-flops come first and the flip-flops behind each
+clock gate follow as one run. A gated branch of the clock tree is balanced
+against the free-running tree only to within about 60 ps, and every link of
+a chain that crosses between them needs hold delay, so the chains cross
+once per gate instead of at many neighbours.
 
 8. Floorplan
 ============
@@ -324,11 +329,42 @@ workload's activity).
 ==============
 
 ``clk`` enters near the middle of the south edge and is balanced over the
-core registers and the 36 macro clock pins, which are hung on the register
-tree so that the macros are clocked with the flip-flops. The port registers
-at the west and east edges must lie within 30 ps of the mean arrival, which
-the port budgets count from. ``mgmt_clk`` has a small tree of its own beside
-the register block.
+core registers. The port registers at the west and east edges must lie
+within 30 ps of the mean arrival, which the port budgets count from.
+``mgmt_clk`` has a small tree of its own beside the register block.
+
+10.1 Memory clocks
+------------------
+
+The 36 memory clock pins are left out of the balanced tree and scheduled
+ahead of the registers. Each memory has a buffer of its own beside its clock
+pins, fed from a net of the register tree's third level, at most three
+memories a net, nearest first. The memories' typical-only views require
+50 ps of hold at every input, and their inputs carry the 10% derate. Clocked
+with the registers that write them, the memory inputs needed about 1,300
+hold buffers in the layout of run 0011.
+
+Clocking a memory t earlier takes t from the setup slack of the paths into
+it and gives t to the paths out of it. At SS those paths had at least 390 ps
+and 499 ps of setup slack in run 0011, so an offset of a few tens of
+picoseconds costs nothing that is needed. The offset is bounded from the
+other side by the hold of the read paths, whose memory clock-to-output is
+larger than any offset here. A third-level net is used because the second
+level has only four nets. Four or five memories on each of them, or seven
+on one third-level net, slowed those nets unevenly and spread the register
+arrivals by up to 20 ps more.
+
+10.2 Hold at the ports
+----------------------
+
+The lane and register inputs have a minimum input delay of 0 from the mean
+arrival. Their hold check launches at the mean, derated early, and captures
+at the port register, derated late. The 5% derates on about 210 ps of
+insertion at FF, the 8 ps hold uncertainty and the register's hold time
+together exceed a plain port buffer's delay by about 31 ps. These inputs are
+therefore buffered by a delay cell (``HB4xp67``), which gives about 28 ps
+more than a plain buffer at FF. Hold repair may also use the delay cells, so
+that one cell stands where several buffers would.
 
 11. Budgets
 ===========

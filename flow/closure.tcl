@@ -30,8 +30,8 @@ set clock_wire_layer  M5
 # The memories' 50 ps hold under their 10% derate needed about 1,300 hold
 # buffers on the write data and read addresses when they were clocked with
 # the registers. Their clock pins are fed from this level of the register
-# tree instead, which puts them about 30 ps at SS ahead of the registers'
-# mean. The memory input paths have about 390 ps of setup slack at SS, and
+# tree instead, which puts most of them 13 to 43 ps at SS ahead of the
+# registers' mean. The memory input paths have about 390 ps of setup slack at SS, and
 # the read paths gain what the inputs give.
 set macro_clock_level 3
 

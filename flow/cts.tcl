@@ -95,10 +95,10 @@ proc macro_pin_arrival {buffer clock corner} {
 }
 
 # Each memory's buffer is fed from the nearest net of the register tree's
-# third level, which takes two or three memories each. Feeds found by
-# walking up from the nearest leaf reached far nets, whose wire made some
-# memories late at FF, and feeds on the second level loaded its nets so
-# unevenly that the registers spread by 20 ps more.
+# third level. Feeds found by walking up from the nearest leaf reached far
+# nets, whose wire made some memories late at FF. Feeds on the second
+# level, or spread over the third level at most three a net, loaded nets
+# that also clock port registers and took those up to 28 ps from the mean.
 set feeds {}
 foreach net [$block getNets] {
   set driver [driver_of $net]
