@@ -338,8 +338,8 @@ within 30 ps of the mean arrival, which the port budgets count from.
 
 The 36 memory clock pins are left out of the balanced tree and scheduled
 ahead of the registers. Each memory has a buffer of its own beside its clock
-pins, fed from a net of the register tree's third level, at most three
-memories a net, nearest first. The memories' typical-only views require
+pins, fed from the nearest net of the register tree's third level. The
+memories' typical-only views require
 50 ps of hold at every input, and their inputs carry the 10% derate. Clocked
 with the registers that write them, the memory inputs needed about 1,300
 hold buffers in the layout of run 0011.
@@ -349,10 +349,11 @@ it and gives t to the paths out of it. At SS those paths had at least 390 ps
 and 499 ps of setup slack in run 0011, so an offset of a few tens of
 picoseconds costs nothing that is needed. The offset is bounded from the
 other side by the hold of the read paths, whose memory clock-to-output is
-larger than any offset here. A third-level net is used because the second
-level has only four nets. Four or five memories on each of them, or seven
-on one third-level net, slowed those nets unevenly and spread the register
-arrivals by up to 20 ps more.
+larger than any offset here. Feeds on the second level, which has only
+four nets, or spread evenly over the third level, slowed nets that also
+clock port registers and took those registers up to 28 ps from the mean.
+The nearest third-level net keeps them within about 10 ps, but it hangs
+seven memories on one net, and those land near the mean.
 
 10.2 Hold at the ports
 ----------------------
