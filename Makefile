@@ -260,10 +260,15 @@ check-route: $(FLOW_DIR)/floorplan.odb $(FLOW_DIR)/route.odb
 # ==========================================================================
 
 # The abstract and one timing model a corner, each corner in a session of
-# its own, beside the GDS, netlist, SPEF and SDC of the final layout.
-HANDOFF_DIR := build/handoff
+# its own, one stand-alone SDC a mode, and the GDS, netlist and SPEF of the
+# final layout.
+HANDOFF_DIR    := build/handoff
+HANDOFF_SDCS   := $(HANDOFF_DIR)/pendant_xc_func.sdc $(HANDOFF_DIR)/pendant_xc_shift.sdc
+HANDOFF_COPIES := $(HANDOFF_DIR)/pendant_xc.gds $(HANDOFF_DIR)/pendant_xc.v $(HANDOFF_DIR)/pendant_xc.spef
 
-.PHONY: handoff
+.PHONY: handoff views handoff-sdc-check handoff-sdc-check-bad
+
+$(FLOW_DIR)/final.rpt: $(FLOW_DIR)/final.gds ;
 
 $(HANDOFF_DIR)/pendant_xc.lef: $(FLOW_DIR)/final.gds flow/views.tcl
 	@mkdir -p $(HANDOFF_DIR)
@@ -274,12 +279,68 @@ $(HANDOFF_DIR)/pendant_xc.lef: $(FLOW_DIR)/final.gds flow/views.tcl
 	    || { tail -20 $(HANDOFF_DIR)/views_$$corner.log; exit 1; }; \
 	done
 
-handoff: $(HANDOFF_DIR)/pendant_xc.lef
-	cp $(FLOW_DIR)/final.gds  $(HANDOFF_DIR)/pendant_xc.gds
-	cp $(FLOW_DIR)/final.v    $(HANDOFF_DIR)/pendant_xc.v
-	cp $(FLOW_DIR)/final.spef $(HANDOFF_DIR)/pendant_xc.spef
-	cp $(SDC)                 $(HANDOFF_DIR)/pendant_xc.sdc
+# Each SDC is written from the working one as sign-off reads it, with the
+# test pins held, and the slack of the final layout under it is kept
+# beside it for the check below.
+$(HANDOFF_SDCS): $(HANDOFF_DIR)/pendant_xc_%.sdc: $(FLOW_DIR)/final.gds flow/handoff_sdc.tcl flow/handoff_slack.tcl $(SDC)
+	@mkdir -p $(HANDOFF_DIR)
+	@echo "== handoff sdc $*"
+	@VIEW_DIR=$(HANDOFF_DIR) VIEW_MODE=$* \
+	  $(OPENROAD) -no_init -exit flow/handoff_sdc.tcl > $(HANDOFF_DIR)/handoff_sdc_$*.log 2>&1 \
+	  || { tail -20 $(HANDOFF_DIR)/handoff_sdc_$*.log; exit 1; }
+
+$(HANDOFF_COPIES): $(HANDOFF_DIR)/pendant_xc.%: $(FLOW_DIR)/final.%
+	@mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+handoff: $(HANDOFF_DIR)/pendant_xc.lef $(HANDOFF_SDCS) $(HANDOFF_COPIES)
 	@ls $(HANDOFF_DIR)
+
+# The text views are committed under views/, and the sign-off check
+# rebuilt compares them with the built ones.
+VIEW_FILES := pendant_xc.lef pendant_xc_ss.lib pendant_xc_tt.lib pendant_xc_ff.lib \
+              pendant_xc_func.sdc pendant_xc_shift.sdc
+
+views: handoff
+	cp $(addprefix $(HANDOFF_DIR)/,$(VIEW_FILES)) views/
+
+# Each hand-off SDC, read with the hand-off netlist, SPEF and Liberty
+# alone, must give the slack of the final layout under the working SDC,
+# by port family and by port, and in func the final report's.
+HANDOFF_CHECK_DIR := build/handoff_check
+HANDOFF_LINES     := '^(PASS|FAIL) |^check_handoff_sdc'
+
+define check_handoff_sdc
+HANDOFF_MODE=$(1) HANDOFF_SDC=$(2) HANDOFF_NETLIST=$(HANDOFF_DIR)/pendant_xc.v \
+	  HANDOFF_SPEF=$(HANDOFF_DIR)/pendant_xc.spef HANDOFF_REFERENCE=$(HANDOFF_DIR)/handoff_sdc_$(1).rpt \
+	  HANDOFF_REPORT=$(HANDOFF_CHECK_DIR)/$(3).rpt $(if $(filter func,$(1)),FINAL_REPORT=$(FLOW_DIR)/final.rpt) \
+	  $(OPENROAD) -no_init -exit scripts/check_handoff_sdc.tcl > $(HANDOFF_CHECK_DIR)/$(3).log 2>&1
+endef
+
+HANDOFF_CHECK_INPUTS := $(HANDOFF_SDCS) $(HANDOFF_DIR)/pendant_xc.v $(HANDOFF_DIR)/pendant_xc.spef \
+                        $(FLOW_DIR)/final.rpt scripts/check_handoff_sdc.tcl flow/handoff_slack.tcl
+
+handoff-sdc-check: $(HANDOFF_CHECK_INPUTS)
+	@mkdir -p $(HANDOFF_CHECK_DIR)
+	@$(call check_handoff_sdc,func,$(HANDOFF_DIR)/pendant_xc_func.sdc,func); func_status=$$?; \
+	  grep -E $(HANDOFF_LINES) $(HANDOFF_CHECK_DIR)/func.log; \
+	  $(call check_handoff_sdc,shift,$(HANDOFF_DIR)/pendant_xc_shift.sdc,shift); shift_status=$$?; \
+	  grep -E $(HANDOFF_LINES) $(HANDOFF_CHECK_DIR)/shift.log; \
+	  [ $$func_status -eq 0 ] && [ $$shift_status -eq 0 ]
+
+# The func SDC without the hold budget of in_data must fail that family
+# and those ports, and nothing else.
+BAD_SDC := $(HANDOFF_CHECK_DIR)/pendant_xc_func_bad.sdc
+
+handoff-sdc-check-bad: $(HANDOFF_CHECK_INPUTS)
+	@mkdir -p $(HANDOFF_CHECK_DIR)
+	@grep -v -E '^set_input_delay .* -min .*\[get_ports \{in_data\[' $(HANDOFF_DIR)/pendant_xc_func.sdc > $(BAD_SDC)
+	@echo "$$(( $$(wc -l < $(HANDOFF_DIR)/pendant_xc_func.sdc) - $$(wc -l < $(BAD_SDC)) )) lines removed from pendant_xc_func.sdc"
+	@$(call check_handoff_sdc,func,$(BAD_SDC),func_bad); \
+	  grep -E $(HANDOFF_LINES) $(HANDOFF_CHECK_DIR)/func_bad.log; \
+	  grep -qx "check_handoff_sdc func: 2 failed: lane_data_in ports" $(HANDOFF_CHECK_DIR)/func_bad.log \
+	  && echo "check_handoff_sdc failed the SDC without the in_data hold budget as expected" \
+	  || { echo "check_handoff_sdc did not fail the SDC without the in_data hold budget as expected"; exit 1; }
 
 # ==========================================================================
 # Bus plan
@@ -320,7 +381,7 @@ bus-plan-bad: $(BUS_DB)
 # renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := check-final check-vt check-vt-bad check-clocks check-clocks-bad four-state scan-shift-final \
-              bus-plan bus-plan-bad
+              bus-plan bus-plan-bad handoff-sdc-check handoff-sdc-check-bad
 
 .PHONY: signoff scan-shift-final
 
