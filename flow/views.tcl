@@ -63,7 +63,9 @@ if {$corner eq "SS"} {
     error "the whole abstract's $open_layer obstruction is not one rectangle"
   }
   set text [string replace $text $at [expr {$at + [string length [join $whole_lines \n]] - 1}] [join $drawn_lines \n]]
+  set rule [string repeat = 74]
   set channel [open $view_dir/$design.lef w]
+  puts $channel "# $rule\n# $design.lef  Abstract of the final block, written by make handoff\n# $rule\n"
   puts -nonewline $channel $text
   close $channel
   file delete $whole $drawn
@@ -91,4 +93,15 @@ set ::clock_tree_built 1
 read_sdc $view_sdc
 
 set name [string tolower $corner]
-write_timing_model -library_name ${design}_$name -cell_name $design $view_dir/${design}_$name.lib
+set model $view_dir/${design}_${name}_model.lib
+write_timing_model -library_name ${design}_$name -cell_name $design $model
+
+set channel [open $model]
+set text [read $channel]
+close $channel
+set rule [string repeat = 74]
+set channel [open $view_dir/${design}_$name.lib w]
+puts $channel "/* $rule\n   ${design}_$name.lib  Timing model at $corner, written by make handoff\n   $rule */\n"
+puts -nonewline $channel $text
+close $channel
+file delete $model

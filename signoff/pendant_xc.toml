@@ -83,3 +83,23 @@ reason = "request fields, held stable from the request until the acknowledge and
 scheme = "qualified"
 from   = ["core_read_data"]
 reason = "read data, held by the core until its acknowledge falls and taken once the synchronized acknowledge is seen"
+
+# ----------------------------------------------------------------------------
+# Committed hand-off views
+# ----------------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/pendant_xc.lef"
+built     = "build/handoff/pendant_xc.lef"
+
+[[rebuilt]]
+committed = "views/pendant_xc_*.lib"
+built     = "build/handoff/pendant_xc_*.lib"
+
+[[rebuilt]]
+committed = "views/pendant_xc_func.sdc"
+built     = "build/handoff/pendant_xc_func.sdc"
+
+[[rebuilt]]
+committed = "views/pendant_xc_shift.sdc"
+built     = "build/handoff/pendant_xc_shift.sdc"
