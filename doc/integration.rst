@@ -26,12 +26,29 @@ File                       Content
 ``pendant_xc_ff.lib``      timing model at FF
 ``pendant_xc.v``           final netlist, with scan
 ``pendant_xc.spef``        extracted parasitics
-``pendant_xc.sdc``         constraints of both modes
+``pendant_xc_func.sdc``    constraints of ``func``, test pins held low
+``pendant_xc_shift.sdc``   constraints of ``shift``, test pins held high
 =========================  ==================================================
 
 The memories have no layout in the kit, so the top's GDS merge must accept
 ``fakeregfile_128x64`` and ``fakeram7_64x256`` as empty cells, and their
 timing in the models rests on typical-only views.
+
+Each SDC is plain SDC, written by OpenROAD from the block's working
+constraints as sign-off reads them on the final layout, and can be read
+without any script or environment variable. The port budgets count from
+the clock pin of one reference register per clock, the register nearest
+the mean clock arrival at SS, TT and FF together, as in the final report
+of the layout. A session that reads the netlist and SPEF therefore sees
+the budgets of that report. ``make
+handoff-sdc-check`` times each SDC on the hand-off netlist, SPEF and
+Liberty alone and requires the slack of the final layout at every port.
+
+The abstract, the three timing models and both SDCs are committed under
+``views/``, each with a banner naming ``make handoff``. ``make views``
+rebuilds them from the current layout and copies them there, and the
+sign-off check ``rebuilt`` holds the committed copies equal to the built
+ones. GDS, netlist and SPEF are taken from ``build/handoff/`` only.
 
 2. Outline and Pins
 ===================

@@ -91,7 +91,24 @@ on a bad input and must fail there. It takes about 20 minutes on 8 threads.
 from a clean checkout into `build/flow/`. `make final` continues through
 the clock tree, global and detailed route, routed repair (`eco`), fill and
 GDS. `make handoff` writes the hand-off views into `build/handoff/`: GDS,
-LEF abstract, Liberty at SS, TT and FF, netlist, SPEF and SDC.
+LEF abstract, Liberty at SS, TT and FF, netlist, SPEF and one stand-alone
+SDC for each mode (`pendant_xc_func.sdc`, `pendant_xc_shift.sdc`).
+
+The text views (abstract, Liberty and both SDCs) are also committed under
+`views/`, each with a banner that names `make handoff`. After a new layout,
+`make views` rebuilds the hand-off views and copies them there, and the
+sign-off check `rebuilt` holds the committed copies equal to the built
+ones. GDS, netlist and SPEF are never committed.
+
+`make handoff-sdc-check` reads each hand-off SDC with the hand-off
+netlist, SPEF and Liberty, and no database of the layout (OpenROAD links
+the netlist against the kit's LEF). The slack of the whole block, of each
+port family and of each port at SS, TT and FF must match the final layout
+under the working SDC within 0.5 ps, and in `func` also the final
+report's. On the final layout of run 0011 both modes match to the reported
+0.1 ps, in `func` with +116.7 ps setup at SS and +2.4 ps hold at FF. Its
+failing case, `make handoff-sdc-check-bad`, removes the hold budget of
+`in_data` and must fail on that family and those ports alone.
 
 `make signoff` builds all of that and runs the sign-off command whole
 (`signoff run signoff/pendant_xc.toml`) beside the project's own checks of
@@ -99,10 +116,11 @@ the targets that the command does not measure: the floorplan, pin, layer
 and M7 reservation check on the routed wires and the abstract
 (`check-final`), the SLVT share (`check-vt`), clock arrival at the port
 registers (`check-clocks`), the four-state reset simulation, the scan shift
-simulation of the final netlist and the bus plan, each with its failing
-case. From a clean checkout it took 2 h 47 min on 12 threads (run 0011),
-most of it in detailed routing and the routed repair, and its largest
-process reached 30.3 GB. A failing own check must stand in
+simulation of the final netlist, the bus plan and the hand-off SDC
+comparison (`handoff-sdc-check`), each with its failing case. From a clean
+checkout it took 2 h 47 min on 12 threads (run 0011), most of it in
+detailed routing and the routed repair, and its largest process reached
+30.3 GB. A failing own check must stand in
 `signoff/pending`.
 
 ## Tools
