@@ -10,7 +10,10 @@ The plan was reviewed before design work by working concrete cases through
 it: area and pin counts against the floorplan, timing budgets across
 boundaries and corners, the clock and power plans, and the hazards of the
 switch itself. A second reading of the plan and the statement of work added
-cases 16 to 19. Each finding below was corrected in the Pendant-XC
+cases 16 to 19. The change of the clock plan that schedules the memories
+ahead of the registers and puts delay cells at the input ports (Implementation
+Plan, 10.1 and 10.2) had a reading of its own, by the same method, which
+added cases 20 to 23. Each finding below was corrected in the Pendant-XC
 Implementation Plan or the Pendant-XC Interface Specification before the RTL
 was written, or is marked open.
 
@@ -165,3 +168,31 @@ The findings are listed in the table below. Bench runs are named by their
      - The copy restarts at the next word 0, and ``PENDING`` holds until 64
        words are copied in one unbroken period.
      - bench run ``strobes``
+   * - 20
+     - A lane input whose ingress register sits 30 ps after the mean at FF
+       needs about 62 ps of hold delay, and even one at the mean needs 31 ps,
+       where the delay cell at the port gives 28 ps.
+     - serious
+     - The plan states the need by window position, and hold repair adds a
+       further delay cell where the port cell falls short.
+     - hold by class at FF in run 0012; sign-off hold at SS and FF
+   * - 21
+     - The read paths' hold bound compared the memory clock-to-output with
+       the offset alone, while sign-off also checks hold at SS, where the
+       offset is larger, and the capture may sit on a gated branch.
+     - minor
+     - The plan gives the full inequality with the views' 218 ps, the
+       uncertainty, hold time and branch spread, and bounds the offset.
+     - memory clock offsets in run 0012; sign-off hold at SS and FF
+   * - 22
+     - A chain link between two gated runs can see the spread of both
+       branches, up to twice that of one crossing.
+     - minor
+     - Such links are hold-repaired like any path; the plan says so.
+     - scan-input hold cells counted by class in run 0012; ``scan-shift-final``
+   * - 23
+     - The plan counted 36 memory clock pins where 16 middle memories and
+       two connection macros have 34.
+     - minor
+     - Corrected to 34.
+     - Implementation Plan, 10.1

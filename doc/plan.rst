@@ -336,8 +336,9 @@ within 30 ps of the mean arrival, which the port budgets count from.
 10.1 Memory clocks
 ------------------
 
-The 36 memory clock pins are left out of the balanced tree and scheduled
-ahead of the registers. Each memory has a buffer of its own beside its clock
+The 34 memory clock pins (two on each middle memory, one on each
+connection macro) are left out of the balanced tree and scheduled ahead of
+the registers. Each memory has a buffer of its own beside its clock
 pins, fed from the nearest net of the register tree's third level. The
 memories' typical-only views require
 50 ps of hold at every input, and their inputs carry the 10% derate. Clocked
@@ -347,9 +348,12 @@ hold buffers in the layout of run 0011.
 Clocking a memory t earlier takes t from the setup slack of the paths into
 it and gives t to the paths out of it. At SS those paths had at least 390 ps
 and 499 ps of setup slack in run 0011, so an offset of a few tens of
-picoseconds costs nothing that is needed. The offset is bounded from the
-other side by the hold of the read paths, whose memory clock-to-output is
-larger than any offset here. Feeds on the second level, which has only
+picoseconds costs nothing that is needed. The offset t is bounded by the
+hold of the read paths, which is checked at SS and FF. A read path holds
+while 0.9 x 218 ps of clock-to-output (the views' figure under the early
+derate) and its wire exceed t, the 8 ps uncertainty, the register's hold
+time and the spread of the register's own clock branch, up to 60 ps behind
+a clock gate. With t at most 45 ps at SS this leaves more than 80 ps. Feeds on the second level, which has only
 four nets, or spread evenly over the third level, slowed nets that also
 clock port registers and took those registers up to 28 ps from the mean.
 The nearest third-level net keeps them within about 10 ps, but it hangs
@@ -358,14 +362,21 @@ seven memories on one net, and those land near the mean.
 10.2 Hold at the ports
 ----------------------
 
-The lane and register inputs have a minimum input delay of 0 from the mean
-arrival. Their hold check launches at the mean, derated early, and captures
-at the port register, derated late. The 5% derates on about 210 ps of
-insertion at FF, the 8 ps hold uncertainty and the register's hold time
-together exceed a plain port buffer's delay by about 31 ps. These inputs are
-therefore buffered by a delay cell (``HB4xp67``), which gives about 28 ps
-more than a plain buffer at FF. Hold repair may also use the delay cells, so
+The lane data, the frame strobes (``in_fs``, ``in_mfs``) and the register
+inputs have a minimum input delay of 0 from the mean arrival. Their hold
+check launches at the mean, derated early, and captures at the port
+register, derated late. The 5% derates on about 210 ps of insertion at FF,
+the 8 ps hold uncertainty and the register's hold time together exceed a
+plain port buffer's delay by about 31 ps for a register at the mean, and by
+up to 1.05 x 30 ps more for one at the edge of the 30 ps window. These
+inputs are therefore buffered by a delay cell (``HB4xp67``), which gives
+about 28 ps more than a plain buffer at FF. Hold repair closes what remains
+on each input with a further cell, and may use the delay cells anywhere, so
 that one cell stands where several buffers would.
+
+Scan links are hold-repaired like any other path. A link from the
+free-running run of a chain into a gated run, or between two gated runs,
+can see the full spread between those branches and takes a delay cell.
 
 11. Budgets
 ===========
