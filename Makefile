@@ -372,6 +372,27 @@ bus-plan-bad: $(BUS_DB)
 	  || { echo "bus_plan did not fail the renamed registers as expected"; exit 1; }
 
 # ==========================================================================
+# Hold repair by class
+# ==========================================================================
+
+# Hold cells counted by the class of the endpoints they serve, and the hold
+# requirement of each class at FF, on the final layout or any checkpoint
+# (HOLD_SPEF empty for placement parasitics).
+HOLD_DB   ?= $(FLOW_DIR)/final.odb
+HOLD_SPEF ?= $(FLOW_DIR)/final.spef
+HOLD_DIR  := build/hold_classes
+
+.PHONY: hold-classes
+
+hold-classes: $(HOLD_DB)
+	@mkdir -p $(HOLD_DIR)
+	HOLD_DB=$(HOLD_DB) HOLD_SPEF=$(HOLD_SPEF) HOLD_OUT=$(HOLD_DIR) \
+	  $(OPENROAD) -no_init -exit scripts/hold_classes.tcl > $(HOLD_DIR)/hold_classes.log 2>&1 \
+	  || { tail -20 $(HOLD_DIR)/hold_classes.log; exit 1; }
+	$(PYTHON) scripts/hold_classes.py $(HOLD_DIR) > $(HOLD_DIR)/hold_classes.rpt
+	@cat $(HOLD_DIR)/classes.txt $(HOLD_DIR)/hold_classes.rpt
+
+# ==========================================================================
 # Sign-off
 # ==========================================================================
 
