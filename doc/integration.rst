@@ -69,6 +69,21 @@ metal, so the reserved tracks stay open in it. The floorplan check of
 ``make signoff`` holds the routed wires, the router's patches and the
 abstract to the reservation. M8 and M9 carry the block's supply grid.
 
+The reserved tracks are vertical and run the full height of the die. Their
+centres, in um from the die's lower left corner, are listed in the table
+below. The top's buses route on these tracks with the kit's M7 width.
+
+==============================  ==========================================
+Item                            Value
+==============================  ==========================================
+M7 track pitch                  0.064 um, first track at x = 0.016 um
+first reserved track            x = 0.080 um
+reserved track pitch            0.192 um (every third track)
+first reserved track in core    x = 2.192 um
+last reserved track             x = 251.792 um
+reserved tracks                 1,312
+==============================  ==========================================
+
 4. Power
 ========
 

@@ -145,7 +145,7 @@ foreach inst [$block getInsts] {
     lappend classes [dict get $class_of_end $end]
   }
   set classes [lsort -unique $classes]
-  set class [expr {[llength $classes] == 1 ? [lindex $classes 0] : "mixed"}]
+  set class [join $classes +]
   dict incr buffers_of_class $class
   dict incr masters_of_class "$class [[$inst getMaster] getName]"
 }
