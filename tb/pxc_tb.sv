@@ -129,6 +129,7 @@ module pxc_tb;
     longint unsigned seed;
     if (!$value$plusargs("test=%s", run_name)) run_name = "workload";
     if ($value$plusargs("seed=%d", seed)) random_state ^= seed * 64'hD1B5_4A32_D192_ED03;
+    void'($value$plusargs("failure_limit=%d", failure_limit));
     $display("run %s, clk period %0.3f ns", run_name, period_ns);
     start_bench();
     started = 1'b1;

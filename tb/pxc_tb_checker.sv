@@ -100,6 +100,98 @@ module pxc_tb_checker (
   endfunction
 
   // ==========================================================================
+  // Lane latency
+  // ==========================================================================
+
+  // Each egress word is timed from its own tag, independently of the frame
+  // alignment above. Its output slot comes from the map that switches its
+  // ingress frame, so a lane that runs a cycle early or late shows.
+  int     slot_before [LANES][LANES][SLOTS];
+  int     slot_after  [LANES][LANES][SLOTS];
+  longint lane_boundary = 0;
+  longint lane_first    = -1;
+  longint lane_last     = -1;
+  int     lane_latency_min [LANES];
+  int     lane_latency_max [LANES];
+  int     lane_frames      [LANES];
+  longint lane_words       [LANES];
+  longint lane_strays      [LANES];
+  longint lane_frame_seen  [LANES];
+
+  function automatic void fill_slots(connection_page page, bit next);
+    for (int j = 0; j < LANES; j++) begin
+      for (int i = 0; i < LANES; i++) begin
+        for (int s = 0; s < SLOTS; s++) begin
+          if (next) slot_after[j][i][s] = -1;
+          else slot_before[j][i][s] = -1;
+        end
+      end
+      for (int t = 0; t < SLOTS; t++) begin
+        int in_lane;
+        int in_slot;
+        page.source(j, t, in_lane, in_slot);
+        if (in_lane < 0) continue;
+        if (next) slot_after[j][in_lane][in_slot] = t;
+        else slot_before[j][in_lane][in_slot] = t;
+      end
+    end
+  endfunction
+
+  // Ingress frames from first to last are timed. Frames from boundary on
+  // are switched by the new map.
+  function automatic void time_lanes(connection_page old_map, connection_page new_map, longint boundary,
+                                     longint first, longint last);
+    fill_slots(old_map, 1'b0);
+    fill_slots(new_map, 1'b1);
+    lane_boundary = boundary;
+    lane_first    = first;
+    lane_last     = last;
+    for (int j = 0; j < LANES; j++) begin
+      lane_latency_min[j] = 1 << 30;
+      lane_latency_max[j] = -1;
+      lane_frames[j]      = 0;
+      lane_words[j]       = 0;
+      lane_strays[j]      = 0;
+      lane_frame_seen[j]  = -1;
+    end
+  endfunction
+
+  // A word of ingress slot s of the frame that starts at cycle f, seen on
+  // egress lane j in output slot t at cycle e, has the frame latency
+  // e - t - f (it left the ingress pins at f + s).
+  function automatic void time_word(longint e, int j, logic [63:0] word);
+    longint frame_start;
+    int     in_lane;
+    int     in_slot;
+    int     out_slot;
+    int     latency;
+    if (word === 64'h0 || $isunknown(word)) return;
+    frame_start = tag_frame_start(word);
+    if (frame_start < lane_first || frame_start > lane_last) return;
+    in_lane = tag_lane(word);
+    in_slot = tag_offset(word);
+    out_slot = (frame_start >= lane_boundary) ? slot_after[j][in_lane][in_slot] : slot_before[j][in_lane][in_slot];
+    if (out_slot < 0) begin
+      lane_strays[j]++;
+      return;
+    end
+    latency = int'(e - out_slot - frame_start);
+    if (latency < lane_latency_min[j]) lane_latency_min[j] = latency;
+    if (latency > lane_latency_max[j]) lane_latency_max[j] = latency;
+    if (frame_start != lane_frame_seen[j]) begin
+      lane_frames[j]++;
+      lane_frame_seen[j] = frame_start;
+    end
+    lane_words[j]++;
+  endfunction
+
+  always @(posedge lanes.clk) begin
+    if (checking && lane_first >= 0) begin
+      for (int j = 0; j < LANES; j++) time_word(now_cycle, j, lanes.out_data[64*j +: 64]);
+    end
+  end
+
+  // ==========================================================================
   // Frame in progress
   // ==========================================================================
 

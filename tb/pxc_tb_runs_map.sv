@@ -111,6 +111,8 @@ module pxc_tb_runs_map;
     if (low != high) fail("bench: the workload COMMIT came too close to a decision point");
     boundary = pxc_tb.lanes.predict_cycle(high, 0, 0);
     pxc_tb.scoreboard.set_window(boundary + LATENCY - 16 * SLOTS, boundary + LATENCY + 16 * SLOTS);
+    pxc_tb.scoreboard.time_lanes(pxc_tb.active_page, pxc_tb.standby_page, boundary, boundary - 16 * SLOTS,
+                                 boundary + 15 * SLOTS);
     pxc_tb.wait_swap(low, high, swap_mf);
     pxc_tb.confirm_swap(swap_mf);
     pxc_tb.lanes.wait_until(boundary + LATENCY + 17 * SLOTS);
@@ -130,6 +132,34 @@ module pxc_tb_runs_map;
     if (pxc_tb.scoreboard.window_words != longint'(32 * SLOTS * LANES)) begin
       fail($sformatf("%0d of %0d egress words correct across the swap", pxc_tb.scoreboard.window_words,
                      32 * SLOTS * LANES));
+    end
+    report_lanes(32);
+  endtask
+
+  // Frame latency of every egress lane over the frames around the swap
+  task automatic report_lanes(input int frames);
+    for (int j = 0; j < LANES; j++) begin
+      int low  = pxc_tb.scoreboard.lane_latency_min[j];
+      int high = pxc_tb.scoreboard.lane_latency_max[j];
+      int seen = pxc_tb.scoreboard.lane_frames[j];
+      if (seen == 0) $display("lane %2d latency none, frames 0", j);
+      else if (low == high) $display("lane %2d latency %0d cycles, frames %0d", j, low, seen);
+      else $display("lane %2d latency %0d to %0d cycles, frames %0d", j, low, high, seen);
+
+      if (seen == 0) begin
+        fail($sformatf("egress lane %0d: no word timed", j));
+      end else if (low != LATENCY || high != LATENCY) begin
+        fail($sformatf("egress lane %0d: frame latency %0d to %0d cycles, specified %0d", j, low, high, LATENCY));
+      end
+      if (seen != frames) fail($sformatf("egress lane %0d: %0d of %0d frames timed", j, seen, frames));
+      if (pxc_tb.scoreboard.lane_strays[j] != 0) begin
+        fail($sformatf("egress lane %0d: %0d words from an ingress slot that the map does not route there", j,
+                       pxc_tb.scoreboard.lane_strays[j]));
+      end
+      if (pxc_tb.scoreboard.lane_words[j] != longint'(frames * SLOTS)) begin
+        fail($sformatf("egress lane %0d: %0d of %0d words timed", j, pxc_tb.scoreboard.lane_words[j],
+                       frames * SLOTS));
+      end
     end
   endtask
 
