@@ -311,6 +311,24 @@ bus-plan-bad: $(BUS_DB)
 	  || { echo "bus_plan did not fail the renamed registers as expected"; exit 1; }
 
 # ==========================================================================
+# Frame latency
+# ==========================================================================
+
+# The workload run of the testbench on the final netlist, with the frame
+# latency of every egress lane across its swap. The second target delays
+# egress lane 3 by one register and must see that lane alone at 70 cycles.
+LATENCY_NETLIST ?= $(FLOW_DIR)/final.v
+LATENCY_DIR     := build/latency
+
+.PHONY: latency-final latency-final-bad
+
+latency-final: $(LATENCY_NETLIST)
+	@THREADS=4 YOSYS=$(YOSYS) scripts/latency/run_latency.sh $(LATENCY_NETLIST) $(LATENCY_DIR)/final
+
+latency-final-bad: $(LATENCY_NETLIST)
+	@THREADS=4 YOSYS=$(YOSYS) scripts/latency/run_latency.sh --late-lane 3 $(LATENCY_NETLIST) $(LATENCY_DIR)/late
+
+# ==========================================================================
 # Sign-off
 # ==========================================================================
 
