@@ -291,7 +291,7 @@ BUS_DB       ?= $(FLOW_DIR)/final.odb
 BUS_SPEF     ?= $(FLOW_DIR)/final.spef
 BUS_PLAN_DIR := build/bus_plan
 
-.PHONY: bus-plan bus-plan-bad
+.PHONY: bus-plan bus-plan-bad bus-plan-station-bad
 
 bus-plan: $(BUS_DB) $(BUS_SPEF)
 	@mkdir -p $(BUS_PLAN_DIR)
@@ -309,6 +309,20 @@ bus-plan-bad: $(BUS_DB)
 	  grep -qx "bus_plan: 2 failed: ts_rd rd_egr" $(BUS_PLAN_DIR)/bus_plan_bad.log \
 	  && echo "bus_plan failed the renamed registers as expected" \
 	  || { echo "bus_plan did not fail the renamed registers as expected"; exit 1; }
+
+# One more register in front of the XI registers of middle 3, in memory
+# only, must give six data stations and three in_sel stations on their
+# paths, and fail the two buses that lose their capture.
+bus-plan-station-bad: $(BUS_DB)
+	@mkdir -p $(BUS_PLAN_DIR)
+	@$(OPENROAD) -python -exit scripts/bus_plan.py --db $(BUS_DB) \
+	  --add-station 'g_middle[3].u_middle.write_data' \
+	  > $(BUS_PLAN_DIR)/bus_plan_station_bad.log 2>&1; \
+	  grep -E '^(FAIL|Added) ' $(BUS_PLAN_DIR)/bus_plan_station_bad.log; \
+	  grep -qx "bus_plan: 4 failed: ing_xi in_sel_xi stations_data stations_in_sel" \
+	    $(BUS_PLAN_DIR)/bus_plan_station_bad.log \
+	  && echo "bus_plan failed the added station as expected" \
+	  || { echo "bus_plan did not fail the added station as expected"; exit 1; }
 
 # ==========================================================================
 # Frame latency
@@ -338,7 +352,7 @@ latency-final-bad: $(LATENCY_NETLIST)
 # renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := check-final check-vt check-vt-bad check-clocks check-clocks-bad four-state scan-shift-final \
-              bus-plan bus-plan-bad
+              bus-plan bus-plan-bad bus-plan-station-bad
 
 .PHONY: signoff scan-shift-final
 

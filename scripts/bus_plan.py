@@ -516,6 +516,244 @@ def print_tables(layout, results, caps, use, out):
 
 
 # ==========================================================================
+# Stations
+# ==========================================================================
+
+# Frame latency is 64 + d cycles, with d = 5 (Implementation Plan, 2.2)
+PLANNED_DATA = ("ING", "XI", "TS", "RD", "EGR")
+PLANNED_STATIONS = len(PLANNED_DATA)
+
+# Register names by station, in data path order first. The middle memory
+# counts as the one TS station from wdata_in to rdata_out, because its
+# write and read edges are one period apart.
+STATION_LABELS = [
+    ("ING", ING[1]),
+    ("XI", XI[1]),
+    ("RD", RD[1]),
+    ("EGR", EGR[1]),
+    ("word", CM_STATION[1]),
+    ("in_sel", IN_SEL[1]),
+    ("rd_addr1", RD_ADDR_1[1]),
+    ("rd_addr2", RD_ADDR_2[1]),
+    ("out_sel1", OUT_SEL[0][1]),
+    ("out_sel2", OUT_SEL[1][1]),
+    ("out_sel3", OUT_SEL[2][1]),
+    ("xo_select", XO_SELECT[1]),
+]
+TS_MACRO = re.compile(TS_WRITE[1] + "$")
+TS_DATA = re.compile(r"wdata_in\[(\d+)\]$")
+
+XI_D = ("flop", XI[1], None)
+EGR_D = ("flop", EGR[1], None)
+
+
+class StationPath:
+    def __init__(self, name, launch, capture, use, active):
+        self.name = name
+        self.launch = launch
+        self.capture = capture
+        self.use = use
+        self.active = active
+
+
+# A connection word is in its word station at the edge at which the ingress
+# word of its slot is at the pins, so a field that is used at a data
+# station must cross as many registers as the data path does up to there.
+# A field path stops at data stations, so that in_sel is not counted again
+# on its way through XI to EGR.
+STATION_PATHS = [
+    StationPath("data", IN_PINS, OUT_PINS, None, 1024),
+    StationPath("in_sel", CM_READ, XI_D, "XI", 128),
+    StationPath("rd_addr", CM_READ, TS_ADDRESS, "TS", 192),
+    StationPath("out_sel", CM_READ, EGR_D, "EGR", 160),
+]
+
+
+class StationWalk:
+    # Walks forward from launch pins through logic, through the D pin of
+    # every flop and through the TS memories, to the capture pins. Scan
+    # paths and clock gates are left out because only D pins are followed.
+    # Each result is the tuple of station labels crossed.
+    def __init__(self, layout, captures, limit, stops):
+        self.layout = layout
+        self.captures = {pin.key: index for index, pin in enumerate(captures)}
+        self.limit = limit
+        self.stops = stops
+        self.cones = {}
+        self.reached = {}
+        self.labels = {}
+        self.outputs = {}
+        patterns = [(label, re.compile(pattern + "$")) for label, pattern in STATION_LABELS]
+        for name, inst in layout.insts:
+            master = inst.getMaster()
+            if master.isBlock() or not SEQUENTIAL.match(master.getName()):
+                continue
+            label = next((l for l, p in patterns if p.match(name)), "register")
+            self.labels[inst.getId()] = label
+
+    def cone(self, net):
+        # Flop D pins, memory pins and capture pins reached through logic
+        key = net.getId()
+        if key in self.cones:
+            return self.cones[key]
+        self.cones[key] = ()
+        found = set()
+        for bterm in net.getBTerms():
+            index = self.captures.get(("port", plain(bterm.getName())))
+            if index is not None:
+                found.add(("capture", index))
+        for term in net.getITerms():
+            if term.isOutputSignal():
+                continue
+            inst = term.getInst()
+            mterm = term.getMTerm().getName()
+            index = self.captures.get(("pin", inst.getId(), mterm))
+            if index is not None:
+                found.add(("capture", index))
+                continue
+            if inst.getMaster().isBlock():
+                found.add(("macro", inst.getId(), mterm))
+                continue
+            if inst.getId() in self.labels:
+                if mterm == "D":
+                    found.add(("flop", inst.getId()))
+                continue
+            logic, _, outputs = self.layout.cell(inst)
+            if logic:
+                for output in outputs:
+                    found.update(self.cone(output))
+        self.cones[key] = tuple(found)
+        return self.cones[key]
+
+    def driven(self, key):
+        # Output nets of a flop, or the read bit of a TS memory
+        if key not in self.outputs:
+            nets = []
+            if key[0] == "flop":
+                inst = self.layout.by_id[key[1]][1]
+                nets = [t.getNet() for t in inst.getITerms() if t.isOutputSignal() and t.getNet() is not None]
+            else:
+                name, inst = self.layout.by_id[key[1]]
+                bit = TS_DATA.match(key[2])
+                if TS_MACRO.match(name) and bit:
+                    term = inst.findITerm(f"rdata_out[{bit.group(1)}]")
+                    if term is not None and term.getNet() is not None:
+                        nets = [term.getNet()]
+            self.outputs[key] = nets
+        return self.outputs[key]
+
+    def from_net(self, net, labels, owner=None):
+        key = (net.getId(), labels)
+        if key in self.reached:
+            return self.reached[key]
+        self.reached[key] = {}
+        table = {}
+        for item in self.cone(net):
+            if item[0] == "capture":
+                table.setdefault(item[1], set()).add(labels)
+                continue
+            if item[0] == "flop" and item[1] == owner:
+                continue
+            label = self.labels[item[1]] if item[0] == "flop" else "TS"
+            if len(labels) >= self.limit or label in self.stops:
+                continue
+            for output in self.driven(item):
+                further = self.from_net(output, labels + (label,), item[1] if item[0] == "flop" else None)
+                for index, found in further.items():
+                    table.setdefault(index, set()).update(found)
+        self.reached[key] = table
+        return table
+
+
+def count_stations(layout, path):
+    result = {"path": path, "problems": [], "sequences": {}}
+    problems = result["problems"]
+    launches = endpoints(layout, path.launch, "launch")
+    captures = endpoints(layout, path.capture, "capture")
+    result["launches"] = len(launches)
+    result["captures"] = len(captures)
+    if not launches or not captures:
+        problems.append(f"{len(launches)} launch and {len(captures)} capture pins")
+        return result
+
+    walk = StationWalk(layout, captures, PLANNED_STATIONS + 2, PLANNED_DATA if path.use else ())
+    reached = set()
+    silent = 0
+    sequences = result["sequences"]
+    for launch in launches:
+        table = walk.from_net(launch.net, ())
+        silent += not table
+        for index, found in table.items():
+            reached.add(index)
+            for labels in found:
+                sequences[labels] = sequences.get(labels, 0) + 1
+    result["active"] = len(launches) - silent
+    if result["active"] != path.active:
+        problems.append(f"{result['active']} launch pins reach a capture, {path.active} expected")
+    if len(reached) != len(captures):
+        problems.append(f"{len(captures) - len(reached)} of {len(captures)} capture pins are reached by no launch")
+    counts = sorted({len(labels) for labels in sequences})
+
+    # The use station's place in the data path gives the field's count,
+    # and the stations after it complete the plan's d.
+    expected = PLANNED_DATA.index(path.use) + 1 if path.use else PLANNED_STATIONS
+    after = PLANNED_STATIONS - expected
+    result["expected"] = expected
+    result["after"] = after
+    if counts and (len(counts) > 1 or counts[0] != expected):
+        problems.append(f"{' or '.join(map(str, counts))} stations, {expected} expected")
+    return result
+
+
+def print_stations(results, out):
+    def line(text=""):
+        print(text)
+        out.append(text)
+
+    rule = "=" * 116
+    line()
+    line(rule)
+    line(f"Register stations per path (plan: d = {PLANNED_STATIONS})")
+    line(rule)
+    line(f"{'path':<9} {'launch':>8} {'capture':>7}  {'stations':<44} {'pairs':>6} {'count':>5} {'after':>5} "
+         f"{'total':>5}")
+    for r in results:
+        sequences = sorted(r["sequences"].items(), key=lambda item: (len(item[0]), item[0]))
+        if not sequences:
+            line(f"{r['path'].name:<9} {r['launches']:>8} {r['captures']:>7}  not traced")
+            continue
+        launch = r["launches"] if r["active"] == r["launches"] else f"{r['active']}/{r['launches']}"
+        for labels, pairs in sequences:
+            after = r.get("after", 0)
+            line(f"{r['path'].name:<9} {launch:>8} {r['captures']:>7}  {' '.join(labels):<44} {pairs:>6} "
+                 f"{len(labels):>5} {after:>5} {len(labels) + after:>5}")
+
+
+def add_station(layout_block, pattern):
+    # One more register in front of the D pin of every flop whose name
+    # holds pattern, in memory only, as a retimed or added station would be.
+    count = 0
+    for inst in list(layout_block.getInsts()):
+        name = plain(inst.getName())
+        if pattern not in name or not SEQUENTIAL.match(inst.getMaster().getName()):
+            continue
+        data = inst.findITerm("D")
+        clock = inst.findITerm("CLK")
+        if data is None or clock is None or data.getNet() is None:
+            continue
+        extra = odb.dbInst_create(layout_block, inst.getMaster(), f"added_station_{count}")
+        between = odb.dbNet_create(layout_block, f"added_station_net_{count}")
+        extra.findITerm("D").connect(data.getNet())
+        extra.findITerm("CLK").connect(clock.getNet())
+        output = next(t for t in extra.getITerms() if t.isOutputSignal())
+        output.connect(between)
+        data.disconnect()
+        data.connect(between)
+        count += 1
+    print(f"Added {count} registers before {pattern}, in memory only")
+
+
+# ==========================================================================
 # Main
 # ==========================================================================
 
@@ -526,15 +764,20 @@ def main():
     parser.add_argument("--spef")
     parser.add_argument("--out")
     parser.add_argument("--rename", nargs=2, metavar=("OLD", "NEW"))
+    parser.add_argument("--add-station", metavar="NAME")
     args = parser.parse_args()
 
     start = time.time()
     block = open_block(args.db)
     if args.rename:
         rename(block, *args.rename)
+    if args.add_station:
+        add_station(block, args.add_station)
     layout = Layout(block)
 
     results = [study(layout, bus) for bus in BUSES]
+
+    stations = [count_stations(layout, path) for path in STATION_PATHS]
 
     caps = None
     if args.spef:
@@ -549,16 +792,20 @@ def main():
     out = [f"Database {args.db}" + (f", parasitics {args.spef}" if args.spef else "")]
     print(out[0])
     print_tables(layout, results, caps, layer_use(layout, results), out)
+    print_stations(stations, out)
 
     failed = []
-    for r in results:
-        for problem in r["problems"]:
-            print(f"FAIL  {r['bus'].name:<13} {problem}")
-            out.append(f"FAIL  {r['bus'].name:<13} {problem}")
-        if r["problems"]:
-            failed.append(r["bus"].name)
+    checked = [(r["bus"].name, r["problems"]) for r in results]
+    checked += [(f"stations_{r['path'].name}", r["problems"]) for r in stations]
+    for name, problems in checked:
+        for problem in problems:
+            print(f"FAIL  {name:<16} {problem}")
+            out.append(f"FAIL  {name:<16} {problem}")
+        if problems:
+            failed.append(name)
     summary = (f"bus_plan: {len(failed)} failed: {' '.join(failed)}" if failed
-               else f"bus_plan: {len(results)} buses traced in {time.time() - start:.0f} s")
+               else f"bus_plan: {len(results)} buses traced, {len(stations)} station paths at "
+                    f"d = {PLANNED_STATIONS}, in {time.time() - start:.0f} s")
     print(summary)
     out.append(summary)
 
