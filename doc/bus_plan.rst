@@ -12,7 +12,8 @@ middle memories and an output crossbar in every 1 ns cycle, steered by a
 every cycle. This plan gives every bus wider than 64 bits between two
 stations its endpoints, pipeline edges, layers and repeaters. The figures of
 sections 3 to 6 are from run 0010, which traced the final routed layout of
-run 0010 (``build/flow/final.odb``) with ``scripts/bus_plan.py``.
+run 0010 (``build/flow/final.odb``) with ``scripts/bus_plan.py``. Those of
+section 7 are from the final layout of run 0011, which is the same layout.
 
 1. Buses
 ========
@@ -325,12 +326,109 @@ Their timing is carried by the setup slack of run 0010 at SS (section 4.2),
 which the bus plan does not measure per bus. Placed and routed timing per
 station at SS remains the check of finding 15.
 
-7. Reproduction
+7. Station Count and Frame Latency
+==================================
+
+7.1 Stations per path
+---------------------
+
+The frame latency is 64 + d cycles with d = 5 (Pendant-XC Implementation
+Plan, section 2.2), and d is the number of register stations that a word
+crosses from the ingress pins to the egress pins. The middle memory counts
+as one station (TS), because its write edge and its read edge are exactly
+one period apart. The trace walks every path of the final database from
+``in_data`` to ``out_data`` through the D pin of each flip-flop and through
+each middle memory from ``wdata_in`` to ``rdata_out``, and counts the
+registers on the way. Only the D pins of flip-flops are followed, so scan
+paths and clock gates are left out.
+
+A connection word is in its word station at the edge at which the ingress
+word of its slot is at the pins (section 2.2). A field that is used at a
+data station must therefore cross as many registers from the ``rd_out``
+pins of the connection macros as the data path crosses up to and including
+that station, and the data stations after the use make up the rest of d.
+A field path stops at data stations, so that ``in_sel`` is not counted
+again on its way through XI to EGR. The counts of the final layout of run
+0011 are listed in the table below.
+
+=========  ======  =======  ============================================  =====  =====  =====
+Path       Launch  Capture  Stations                                      Count  After  Total
+=========  ======  =======  ============================================  =====  =====  =====
+data       1024    1024     ING, XI, TS, RD, EGR                          5      0      5
+in_sel     128     1024     word, ``in_sel``                              2      3      5
+rd_addr    192     96       word, two ``rd_addr`` stations                3      2      5
+out_sel    160     1024     word, three ``out_sel`` stations, xo_select   5      0      5
+=========  ======  =======  ============================================  =====  =====  =====
+
+Launch counts the pins that reach a capture, which for the fields are
+their bits in both pages of the word station. After counts the data
+stations that follow the use (TS, RD and EGR after XI, RD and EGR after
+the TS read). Every launch and capture pair that a path joins crosses the
+same stations, and no path was found with another count.
+
+7.2 Frame latency per lane
+--------------------------
+
+The workload run of the testbench times every egress word from the tag that
+it carried at the ingress pins. A word of ingress slot s of the frame that
+starts at cycle f, seen on egress lane j in cycle e in the output slot t
+that the connection map of its frame gives it, has the frame latency
+e - t - f (Pendant-XC Interface Specification, section 1.3). The 32 frames
+around the swap of the workload are timed, 16 switched by the old page and
+16 by the new one. On the new page egress (2, 31) and (13, 38) have
+exchanged their sources, and the first of the two ``CONNECT`` commands
+moved other connections between middles with a rearrangement chain of 32
+moves.
+
+The run was simulated on the final netlist of the final layout of run 0011
+(``build/flow/final.v``) with ``make latency-final``. The cells were taken
+from their Liberty functions at TT, without delays, and the memories from
+their own models. The results are listed in the table below.
+
+====  ==============  ======
+Lane  Latency cycles  Frames
+====  ==============  ======
+0     69              32
+1     69              32
+2     69              32
+3     69              32
+4     69              32
+5     69              32
+6     69              32
+7     69              32
+8     69              32
+9     69              32
+10    69              32
+11    69              32
+12    69              32
+13    69              32
+14    69              32
+15    69              32
+====  ==============  ======
+
+Every word of the 32 frames on every lane gave 69 cycles, so the latency
+is equal on all lanes and is that of the plan. The figures of the run
+were unchanged at 1,024 Gb/s, a latency of at most 69 cycles with a spread
+of 0, and 74,184 cycles. The sign-off gate simulation (``signoff run
+--only gatesim``) passed all of its 20 items and gave the same 16 lines in
+each of its eight workload runs, on the final and the synthesized netlist,
+from three random starts and from all ones.
+
+Note that the figure ``frame_latency_max_cycles`` is taken only from
+frames that the scoreboard has already found at 69 cycles, so it reads
+either 69 or no value (-1 in the failing case of section 8). The lane
+lines time each word on its own and show a wrong latency as a number.
+
+The simulation has no delays, so it shows the stations of the netlist and
+not its timing. That the routed paths close in one cycle at 1 ns rests on
+the extracted timing of the same layout (section 4.2).
+
+8. Reproduction
 ===============
 
 The trace is run with ``make bus-plan``, on the final database of the flow
 unless ``BUS_DB`` and ``BUS_SPEF`` name others. It writes its tables to
-``build/bus_plan/bus_plan.txt`` and takes about 14 s. A bus fails, and the
+``build/bus_plan/bus_plan.txt`` and takes about 20 s. A bus fails, and the
 command with it, when any of the following holds:
 
 * its launch or capture pins differ in number from the widths of section 1,
@@ -341,3 +439,35 @@ command with it, when any of the following holds:
 
 ``make bus-plan-bad`` renames the 64 RD registers of middle 3 in memory and
 must see exactly ``ts_rd`` and ``rd_egr`` fail.
+
+A station path fails, and the command with it, when any pair that it joins
+crosses a number of stations other than that of section 7.1, when a capture
+is reached by no launch, or when the number of launch pins that reach a
+capture differs from that table. ``make bus-plan-station-bad`` puts one
+more register in front of each XI register of middle 3 in memory. It must
+see exactly ``ing_xi``, ``in_sel_xi`` and the data and ``in_sel`` station
+paths fail, with six data stations and three ``in_sel`` stations on the
+paths through middle 3:
+
+.. code-block:: text
+
+   data          1024    1024  ING register XI TS RD EGR                     16384     6     0     6
+   in_sel     128/512    1024  word in_sel register                            512     3     3     6
+   FAIL  stations_data    5 or 6 stations, 5 expected
+   FAIL  stations_in_sel  2 or 3 stations, 2 expected
+   bus_plan: 4 failed: ing_xi in_sel_xi stations_data stations_in_sel
+
+The lane latencies are measured with ``make latency-final``, on the final
+netlist of the flow unless ``LATENCY_NETLIST`` names another. It writes
+the figures and the 16 lane lines to ``build/latency/final/latency.txt``
+and fails unless the testbench passes and every lane shows 69 cycles over a
+whole window of frames. It takes 6 to 10 minutes on 4 threads, most of it
+in the compile. ``make latency-final-bad`` puts one more
+register in front of the 64 EGR registers of lane 3 and must see that lane
+alone at 70 cycles:
+
+.. code-block:: text
+
+   lane  3 latency 70 cycles, frames 32
+   BENCH FAIL cycle 105713 (workload): egress lane 3: frame latency 70 to 70 cycles, specified 69
+   latency failed lane 3 at 70 cycles, as it must
