@@ -55,6 +55,8 @@ module pxc_tb_runs_map;
     int             swap_mf;
     longint         boundary;
     real            throughput;
+    int             lane_low;
+    int             lane_high;
     connection_page original;
 
     full_map_in_service(0);
@@ -120,8 +122,17 @@ module pxc_tb_runs_map;
     throughput = real'(pxc_tb.scoreboard.window_words) * 64.0
                  / (real'(pxc_tb.scoreboard.window_end - pxc_tb.scoreboard.window_start) * pxc_tb.period_ns);
     $display("FIGURE throughput_gbps %0.1f", throughput);
-    $display("FIGURE frame_latency_max_cycles %0d", pxc_tb.scoreboard.latency_max);
-    $display("FIGURE frame_latency_spread_cycles %0d", pxc_tb.scoreboard.latency_max - pxc_tb.scoreboard.latency_min);
+    // The latency figures come from the words timed on each egress lane
+    // from their own tags, so a lane that runs early or late moves them
+    lane_low  = 1 << 30;
+    lane_high = -1;
+    for (int j = 0; j < LANES; j++) begin
+      if (pxc_tb.scoreboard.lane_frames[j] == 0) continue;
+      if (pxc_tb.scoreboard.lane_latency_min[j] < lane_low) lane_low = pxc_tb.scoreboard.lane_latency_min[j];
+      if (pxc_tb.scoreboard.lane_latency_max[j] > lane_high) lane_high = pxc_tb.scoreboard.lane_latency_max[j];
+    end
+    $display("FIGURE frame_latency_max_cycles %0d", lane_high);
+    $display("FIGURE frame_latency_spread_cycles %0d", lane_high < 0 ? -1 : lane_high - lane_low);
     for (int j = 0; j < LANES; j++) begin
       if (pxc_tb.scoreboard.lane_measures[j] == 0) fail($sformatf("no frame latency measured on lane %0d", j));
     end

@@ -123,13 +123,17 @@ measured=$(awk -v lanes="$lanes" -v latency="$latency" '
     print count
   }' "$log")
 late_lines=$(grep -E "^lane +[0-9]+ latency" "$log" | grep -vE "latency $latency cycles, frames [1-9]" || true)
+figure_max=$(awk '$1 == "FIGURE" && $2 == "frame_latency_max_cycles" { print $3 }' "$log")
+figure_spread=$(awk '$1 == "FIGURE" && $2 == "frame_latency_spread_cycles" { print $3 }' "$log")
+[ -n "$figure_max" ] && [ -n "$figure_spread" ] || fail "no latency FIGURE lines in $log"
 
 if [ -z "$late_lane" ]; then
-  if [ "$measured" -eq "$lanes" ] && grep -qx "BENCH PASS" "$log"; then
+  if [ "$measured" -eq "$lanes" ] && grep -qx "BENCH PASS" "$log" \
+     && [ "$figure_max" = "$latency" ] && [ "$figure_spread" = 0 ]; then
     echo "latency: $lanes of $lanes lanes at $latency cycles, $elapsed s"
     exit 0
   fi
-  echo "latency: $measured of $lanes lanes at $latency cycles"
+  echo "latency: $measured of $lanes lanes at $latency cycles, figures max $figure_max spread $figure_spread"
   [ -z "$late_lines" ] || echo "$late_lines"
   exit 1
 fi
@@ -138,7 +142,8 @@ fi
 # must keep the planned latency.
 expected="lane $(printf '%2d' "$late_lane") latency $(( latency + 1 )) cycles, frames"
 if grep -q "^BENCH FAIL" "$log" && [ "$measured" -eq $(( lanes - 1 )) ] && [ "$late_lines" != "" ] \
-   && [ "$(echo "$late_lines" | wc -l)" -eq 1 ] && echo "$late_lines" | grep -q "^$expected"; then
+   && [ "$(echo "$late_lines" | wc -l)" -eq 1 ] && echo "$late_lines" | grep -q "^$expected" \
+   && [ "$figure_max" = $(( latency + 1 )) ] && [ "$figure_spread" = 1 ]; then
   echo "latency failed lane $late_lane at $(( latency + 1 )) cycles, as it must"
   exit 0
 fi
