@@ -239,7 +239,18 @@ $(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.stamp
 $(FLOW_DIR)/eco.stamp: $(FLOW_DIR)/route.odb flow/eco.tcl $(SETTINGS) $(CLOSURE) $(SDC) FORCE
 	$(call stamp,$(filter-out FORCE,$^))
 
+# A routed repair whose detailed route finds no access to a pin lists it,
+# and runs again with that pin's net routed anew (at most three times).
 $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.stamp
+	@rm -f $(FLOW_DIR)/eco_access.txt
+	@for attempt in 1 2 3; do \
+	  $(MAKE) --no-print-directory eco-attempt && exit 0; \
+	  [ -s $(FLOW_DIR)/eco_access.txt ] || exit 1; \
+	  echo "eco: attempt $$attempt found no access to $$(wc -l < $(FLOW_DIR)/eco_access.txt) pins"; \
+	done; exit 1
+
+.PHONY: eco-attempt
+eco-attempt:
 	$(call run_openroad,eco)
 
 $(FLOW_DIR)/final.stamp: $(FLOW_DIR)/eco.odb flow/final.tcl $(SETTINGS) $(CLOSURE) $(SDC) FORCE

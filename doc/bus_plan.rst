@@ -414,10 +414,9 @@ of 0, and 74,184 cycles. The sign-off gate simulation (``signoff run
 each of its eight workload runs, on the final and the synthesized netlist,
 from three random starts and from all ones.
 
-Note that the figure ``frame_latency_max_cycles`` is taken only from
-frames that the scoreboard has already found at 69 cycles, so it reads
-either 69 or no value (-1 in the failing case of section 8). The lane
-lines time each word on its own and show a wrong latency as a number.
+The figures ``frame_latency_max_cycles`` and ``frame_latency_spread_cycles``
+are the largest lane latency and the difference between the largest and
+the smallest, over the same words as the lane lines.
 
 The simulation has no delays, so it shows the stations of the netlist and
 not its timing. That the routed paths close in one cycle at 1 ns rests on
@@ -460,11 +459,11 @@ paths through middle 3:
 The lane latencies are measured with ``make latency-final``, on the final
 netlist of the flow unless ``LATENCY_NETLIST`` names another. It writes
 the figures and the 16 lane lines to ``build/latency/final/latency.txt``
-and fails unless the testbench passes and every lane shows 69 cycles over a
-whole window of frames. It takes 6 to 10 minutes on 4 threads, most of it
+and fails unless the testbench passes, every lane shows 69 cycles over a
+whole window of frames and the figures read 69 and 0. It takes 6 to 10 minutes on 4 threads, most of it
 in the compile. ``make latency-final-bad`` puts one more
 register in front of the 64 EGR registers of lane 3 and must see that lane
-alone at 70 cycles:
+alone at 70 cycles, with the figures at 70 and 1:
 
 .. code-block:: text
 

@@ -127,9 +127,27 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
+# Pins that a failed route of this stage found no access to
+set access_file $out_dir/eco_access.txt
+set access_nets {}
+if {[file exists $access_file]} {
+  set channel [open $access_file]
+  foreach pin [split [string trim [read $channel]] \n] {
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin [expr {$slash + 1}] end]]}]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "eco: no net found on $pin"
+    }
+    lappend access_nets [[$iterm getNet] getName]
+    puts "eco: [[$iterm getNet] getName] routed again, no access to $pin before"
+  }
+  close $channel
+}
+
 set touched 0
 dict for {name pins} [net_signatures] {
-  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+  if {![dict exists $before $name] || [dict get $before $name] ne $pins || $name in $access_nets} {
     set net [$block findNet $name]
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
@@ -140,7 +158,26 @@ dict for {name pins} [net_signatures] {
 puts "eco: $touched nets to route again"
 
 global_route -end_incremental
-detailed_route -output_drc $out_dir/eco_drc.rpt -verbose 1
+
+# The router can stop on a pin that it finds no access to (DRT-1231), on
+# a net that repair did not touch. Such pins are listed, and the stage is
+# run again from the routed database with their nets' wires removed along
+# with the touched ones, since a second route in the same session starts
+# from wires that the failed one left behind.
+::utl::teeStringBegin
+set failed [catch {detailed_route -output_drc $out_dir/eco_drc.rpt -verbose 1} message]
+set log [::utl::teeStringEnd]
+if {$failed} {
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log]
+  if {[llength $pins]} {
+    set channel [open $access_file a]
+    foreach {line pin} $pins {
+      puts $channel $pin
+    }
+    close $channel
+  }
+  error "eco: detailed route failed: $message"
+}
 
 filler_placement $fill_cells
 global_connect
