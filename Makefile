@@ -235,25 +235,41 @@ $(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.stamp
 	$(call run_openroad,detail_route)
 
 # Slew, hold or setup misses left on the routed database are repaired in
-# place; a clean route passes through unchanged.
+# place; a clean route passes through unchanged. A second round (eco2)
+# repairs what the first left on its extracted wires.
 $(FLOW_DIR)/eco.stamp: $(FLOW_DIR)/route.odb flow/eco.tcl $(SETTINGS) $(CLOSURE) $(SDC) FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+$(FLOW_DIR)/eco2.stamp: $(FLOW_DIR)/eco.odb flow/eco.tcl $(SETTINGS) $(CLOSURE) $(SDC) FORCE
 	$(call stamp,$(filter-out FORCE,$^))
 
 # A routed repair whose detailed route finds no access to a pin lists it,
 # and runs again with that pin's net routed anew (at most three times).
-$(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.stamp
-	@rm -f $(FLOW_DIR)/eco_access.txt
+define run_eco
+	@rm -f $(FLOW_DIR)/$(1)_access.txt
 	@for attempt in 1 2 3; do \
-	  $(MAKE) --no-print-directory eco-attempt && exit 0; \
-	  [ -s $(FLOW_DIR)/eco_access.txt ] || exit 1; \
-	  echo "eco: attempt $$attempt found no access to $$(wc -l < $(FLOW_DIR)/eco_access.txt) pins"; \
+	  ECO_STAGE=$(1) ECO_INPUT=$(2) $(MAKE) --no-print-directory eco-attempt ECO_NAME=$(1) && exit 0; \
+	  [ -s $(FLOW_DIR)/$(1)_access.txt ] || exit 1; \
+	  echo "$(1): attempt $$attempt found no access to $$(wc -l < $(FLOW_DIR)/$(1)_access.txt) pins"; \
 	done; exit 1
+endef
 
+$(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.stamp
+	$(call run_eco,eco,route)
+
+$(FLOW_DIR)/eco2.odb: $(FLOW_DIR)/eco2.stamp
+	$(call run_eco,eco2,eco)
+
+ECO_NAME ?= eco
 .PHONY: eco-attempt
 eco-attempt:
-	$(call run_openroad,eco)
+	@echo "== $(ECO_NAME)"
+	@start=$$(date +%s); \
+	$(OPENROAD) -no_init -exit flow/eco.tcl > $(FLOW_DIR)/$(ECO_NAME).log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/$(ECO_NAME).log; exit 1; }; \
+	echo "$(ECO_NAME) $$(( $$(date +%s) - start )) s" | tee $(FLOW_DIR)/$(ECO_NAME).time
 
-$(FLOW_DIR)/final.stamp: $(FLOW_DIR)/eco.odb flow/final.tcl $(SETTINGS) $(CLOSURE) $(SDC) FORCE
+$(FLOW_DIR)/final.stamp: $(FLOW_DIR)/eco2.odb flow/final.tcl $(SETTINGS) $(CLOSURE) $(SDC) FORCE
 	$(call stamp,$(filter-out FORCE,$^))
 
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.stamp

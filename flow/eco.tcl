@@ -5,11 +5,15 @@
 source flow/settings.tcl
 source flow/closure.tcl
 set out_dir $::env(FLOW_DIR)
-open_corners $out_dir/route.odb
+
+# A second round repairs what the first left, on its extracted wires.
+set input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "route"}]
+set stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "eco"}]
+open_corners $out_dir/$input.odb
 set block [ord::get_db_block]
 
 foreach scene [sta::scenes] {
-  read_spef -corner $scene $out_dir/route.spef
+  read_spef -corner $scene $out_dir/$input.spef
 }
 set ::clock_tree_built 1
 read_sdc $sdc_file
@@ -48,17 +52,17 @@ proc unbuffered_ports {} {
 
 lassign [count_misses] setup_before hold_before slews_before
 set ports [unbuffered_ports]
-report_closure $out_dir/eco_before.rpt "Detailed route, extracted parasitics, before repair"
-set channel [open $out_dir/eco_before.rpt a]
+report_closure $out_dir/${stage}_before.rpt "Detailed route, extracted parasitics, before repair"
+set channel [open $out_dir/${stage}_before.rpt a]
 puts $channel [format "\n%-24s %d" "slew and load misses" $slews_before]
 puts $channel [format "%-24s %d" "unbuffered ports" [llength $ports]]
 close $channel
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $out_dir/eco_before.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $out_dir/${stage}_before.rpt
 
 if {$setup_before >= 0 && $hold_before >= 0 && $slews_before == 0 && ![llength $ports]} {
   puts "eco: nothing to repair"
-  write_db $out_dir/eco.odb
-  file copy -force $out_dir/route.spef $out_dir/eco.spef
+  write_db $out_dir/$stage.odb
+  file copy -force $out_dir/$input.spef $out_dir/$stage.spef
   exit
 }
 
@@ -128,7 +132,7 @@ foreach inst $locked {
 }
 
 # Pins that a failed route of this stage found no access to
-set access_file $out_dir/eco_access.txt
+set access_file $out_dir/${stage}_access.txt
 set access_nets {}
 if {[file exists $access_file]} {
   set channel [open $access_file]
@@ -165,7 +169,7 @@ global_route -end_incremental
 # with the touched ones, since a second route in the same session starts
 # from wires that the failed one left behind.
 ::utl::teeStringBegin
-set failed [catch {detailed_route -output_drc $out_dir/eco_drc.rpt -verbose 1} message]
+set failed [catch {detailed_route -output_drc $out_dir/${stage}_drc.rpt -verbose 1} message]
 set log [::utl::teeStringEnd]
 if {$failed} {
   set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log]
@@ -182,7 +186,7 @@ if {$failed} {
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
-set antennas [check_antennas -report_file $out_dir/eco_antennas.rpt]
+set antennas [check_antennas -report_file $out_dir/${stage}_antennas.rpt]
 if {![design_is_routed]} {
   error "the design has unrouted nets"
 }
@@ -191,7 +195,7 @@ set category [$block findMarkerCategory DRC]
 if {$category ne "NULL"} {
   set markers [$category getMarkerCount]
 }
-write_db $out_dir/eco.odb
+write_db $out_dir/$stage.odb
 
 # ==========================================================================
 # Repaired timing
@@ -199,14 +203,14 @@ write_db $out_dir/eco.odb
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rcx_rules
-write_spef $out_dir/eco.spef
+write_spef $out_dir/$stage.spef
 foreach scene [sta::scenes] {
-  read_spef -corner $scene $out_dir/eco.spef
+  read_spef -corner $scene $out_dir/$stage.spef
 }
 lassign [count_misses] setup_after hold_after slews_after
 
-report_closure $out_dir/eco.rpt "Routed repair, extracted parasitics"
-set channel [open $out_dir/eco.rpt a]
+report_closure $out_dir/$stage.rpt "Routed repair, extracted parasitics"
+set channel [open $out_dir/$stage.rpt a]
 puts $channel ""
 puts $channel [format "%-24s %10s %10s" "" before after]
 puts $channel [format "%-24s %10.1f %10.1f" "setup WNS (ps)" $setup_before $setup_after]
@@ -217,5 +221,5 @@ puts $channel [format "%-24s %10d" "nets routed again" $touched]
 puts $channel [format "%-24s %10d" "router DRC markers" $markers]
 puts $channel [format "%-24s %10d" "antenna violations" $antennas]
 close $channel
-report_checks -path_delay min -scenes ff -fields {slew cap fanout} -digits 1 >> $out_dir/eco.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $out_dir/eco.rpt
+report_checks -path_delay min -scenes ff -fields {slew cap fanout} -digits 1 >> $out_dir/$stage.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $out_dir/$stage.rpt

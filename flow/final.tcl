@@ -5,7 +5,7 @@
 source flow/settings.tcl
 source flow/closure.tcl
 set out_dir $::env(FLOW_DIR)
-open_corners $out_dir/eco.odb {SS TT FF}
+open_corners $out_dir/eco2.odb {SS TT FF}
 
 # ==========================================================================
 # Views
