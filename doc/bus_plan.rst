@@ -11,9 +11,9 @@ middle memories and an output crossbar in every 1 ns cycle, steered by a
 256-bit connection word that is read from one of two connection macros in
 every cycle. This plan gives every bus wider than 64 bits between two
 stations its endpoints, pipeline edges, layers and repeaters. The figures of
-sections 3 to 6 are from run 0010, which traced the final routed layout of
-run 0010 (``build/flow/final.odb``) with ``scripts/bus_plan.py``. Those of
-section 7 are from the final layout of run 0011, which is the same layout.
+sections 3 to 5 and 7 are from run 0012, which traced its final routed
+layout (``build/flow/final.odb``) with ``scripts/bus_plan.py``. Those of
+section 6 are from run 0010.
 
 1. Buses
 ========
@@ -139,7 +139,7 @@ row, and the rest in the middle band. A macro pin counts in its macro's row.
 
 Distance is the Manhattan distance from the launching cell or pin to the
 capturing cell or pin, over every launch and capture pair that a path joins.
-The distances of run 0010 are listed in the table below, with the lengths of
+The distances of run 0012 are listed in the table below, with the lengths of
 the Pendant-XC Implementation Plan, section 11.
 
 ================  ============================  ============================  =====  =====  =====  ========
@@ -187,27 +187,27 @@ the extracted parasitics.
 ================  ======  =======  ======  ======  ====  ====  ====  ====  ====  ====  ========  =======
 Bus               Nets    Total    Mean    Max     M2    M3    M4    M5    M6    M7    Cap mean  Cap max
 ================  ======  =======  ======  ======  ====  ====  ====  ====  ====  ====  ========  =======
-``pin_ing``       5831    30117    5.2     20.9    12    42    30    12    2     1     1.00      4.73
-``ing_xi``        13681   167330   12.2    165.9   12    24    24    24    14    3     2.45      34.48
-``xi_ts``         4194    94986    22.6    198.3   9     15    17    15    43    1     4.21      38.16
-``ts_rd``         1086    103953   95.7    234.8   10    8     19    15    45    3     18.48     51.48
-``rd_egr``        13618   139697   10.3    127.3   13    33    22    21    9     2     2.01      27.34
-``egr_pin``       3073    17046    5.5     63.3    32    38    27    2     1     1     0.84      12.26
-``cm_station``    512     18633    36.4    80.3    6     34    20    28    7     5     7.00      18.40
-``cm_in_sel``     335     6730     20.1    61.0    16    28    40    7     8     0     4.01      13.28
-``cm_rd_addr``    512     9545     18.6    80.6    18    37    35    9     2     0     3.75      15.54
-``cm_out_sel``    401     6754     16.8    68.6    22    39    33    5     1     0     3.28      13.43
-``in_sel_xi``     12656   126161   10.0    168.0   20    29    24    11    14    2     2.05      36.18
-``rd_addr_2``     192     458      2.4     15.4    32    52    16    0     0     0     0.41      2.68
-``rd_addr_ts``    349     4214     12.1    68.4    14    41    18    17    8     1     2.09      14.15
-``out_sel_2``     161     292      1.8     16.1    57    40    3     0     0     0     0.27      3.12
-``out_sel_3``     164     308      1.9     8.3     50    46    4     0     0     0     0.27      1.36
-``out_sel_4``     162     293      1.8     7.2     53    40    7     0     0     0     0.26      1.24
-``out_sel_egr``   12723   104831   8.2     174.4   24    28    31    8     9     0     1.65      35.59
-``engine_read``   1597    17161    10.7    68.6    20    45    24    8     2     0     2.13      15.05
-``engine_write``  1153    6564     5.7     55.6    30    51    15    2     1     0     1.09      10.67
-``cm_copy``       2188    18085    8.3     68.6    20    46    23    8     2     0     1.64      15.05
-``cm_write``      1274    32023    25.1    133.0   8     26    21    34    7     3     4.88      25.92
+``pin_ing``       2566    9378     3.7     32.4    26    35    39    0     0     0     0.55      4.52
+``ing_xi``        13687   167325   12.2    163.3   12    25    24    23    14    3     2.43      34.97
+``xi_ts``         3334    94625    28.4    213.6   7     14    18    15    43    1     5.30      38.13
+``ts_rd``         1086    103358   95.2    227.9   10    8     19    15    45    3     18.39     47.82
+``rd_egr``        13623   139952   10.3    125.6   13    33    21    21    9     2     2.01      26.18
+``egr_pin``       3073    17065    5.6     62.8    32    38    27    2     1     0     0.85      11.81
+``cm_station``    512     18621    36.4    87.6    6     36    21    27    7     4     7.01      19.40
+``cm_in_sel``     335     6799     20.3    60.0    15    30    42    6     6     0     4.07      13.10
+``cm_rd_addr``    513     9718     18.9    82.2    19    37    32    9     3     0     3.80      16.40
+``cm_out_sel``    401     6793     16.9    67.7    23    39    33    5     1     0     3.30      14.04
+``in_sel_xi``     12657   126197   10.0    167.1   20    29    24    11    14    1     2.05      36.18
+``rd_addr_2``     193     498      2.6     16.3    38    50    12    0     0     0     0.43      3.30
+``rd_addr_ts``    252     4125     16.4    63.7    13    39    18    21    9     0     2.85      13.76
+``out_sel_2``     160     285      1.8     8.9     54    41    5     0     0     0     0.26      1.64
+``out_sel_3``     160     308      1.9     7.8     48    46    5     0     0     0     0.28      1.37
+``out_sel_4``     160     289      1.8     7.2     54    40    6     0     0     0     0.26      1.29
+``out_sel_egr``   12727   104892   8.2     172.7   24    28    30    8     10    1     1.64      36.23
+``engine_read``   1597    17420    10.9    67.7    20    45    24    9     2     0     2.16      14.22
+``engine_write``  1168    6871     5.9     55.7    30    51    16    2     1     0     1.12      10.49
+``cm_copy``       2188    18353    8.4     67.7    20    46    24    8     2     0     1.67      14.22
+``cm_write``      943     32287    34.2    137.8   8     25    22    35    7     3     6.67      26.41
 ================  ======  =======  ======  ======  ====  ====  ====  ====  ====  ====  ========  =======
 
 Lengths are in um per bus (total) and per segment net (mean and max), shares
@@ -229,11 +229,11 @@ the table below.
 =====================  ========  ====  ====  ====  ====  ====  ====
 Nets                   Length    M2    M3    M4    M5    M6    M7
 =====================  ========  ====  ====  ====  ====  ====  ====
-Bus nets (50,954)      773,685   15    27    23    17    17    2
-All signal nets        844,038   16    27    23    16    16    2
+Bus nets (46,429)      753,175   15    26    23    17    17    2
+All signal nets        823,829   16    27    23    16    17    2
 =====================  ========  ====  ====  ====  ====  ====  ====
 
-Lengths are in um and shares in percent. The buses hold 92% of the block's
+Lengths are in um and shares in percent. The buses hold 91% of the block's
 signal wire, so the layer budget is the bus budget. The longest single
 segments are the memory read words (``ts_rd``, 96 um on average) and the
 write words (``xi_ts``), which the router puts mostly on M6, the widest
@@ -241,10 +241,10 @@ horizontal layer open to signals. M7 carries 5% or less of every bus, and
 the north-south runs lie mostly on M3 and M5.
 
 At 1 ns every bus must cross its distance in one cycle, because no station
-has been added (section 2.2). The final layout of run 0010 met setup at SS
-with 116.7 ps of slack in the flow's extracted timing (Run 0010: Route,
-Routed Repair and Sign-off, section 3), so every bus in this plan closes in
-one cycle without a further station.
+has been added (section 2.2). The final layout of run 0012 met setup at SS
+with 112.6 ps of slack in the flow's extracted timing (Run 0012: Hold Repair
+at its Causes, section 4), so every bus in this plan closes in one cycle
+without a further station.
 Repair inserted repeaters rather than stations, as counted in section 5.
 
 5. Repeaters
@@ -255,45 +255,47 @@ its instance name: repair buffers (``place``, ``rebuffer``, ``split``,
 ``wire``), hold buffers (``hold``), port buffers (``input``, ``output``), and
 netlist cells (any other name). Every inverter on these buses is a netlist
 cell, which restores the polarity of the scan flip-flops' ``QN`` outputs. The
-other netlist repeaters are 20 slew repair buffers named ``load_slew``, a
-name that is not among the repair names. They lie on ``ing_xi`` (14),
-``in_sel_xi`` (3), ``out_sel_egr`` (2) and ``xi_ts`` (1). The counts of run
-0010 are listed in the table below. The per-path columns give the fewest and
+other 33 netlist repeaters are buffers whose names are not among the
+repair names, such as the slew repair's ``load_slew`` (38 in the block).
+They lie on ``ing_xi`` (19), ``in_sel_xi`` (6), ``out_sel_egr`` (6) and
+``xi_ts`` (2). The counts of run 0012 are listed in the table below. The per-path columns give the fewest and
 the most over all launch and capture pairs, the kind columns count distinct
 cells on the bus, and Inverter counts the inverters among them.
 
 ================  ======  =========  =======  ======  =====  =====  =======  ========  =====
 Bus               Fan-in  Repeaters  Cells    Repair  Hold   Port   Netlist  Inverter  Logic
 ================  ======  =========  =======  ======  =====  =====  =======  ========  =====
-``pin_ing``       1       4 to 6     4 to 6   0       3783   1024   0        0         0
-``ing_xi``        16      0 to 5     3 to 8   1379    0      0      14       0         11264
-``xi_ts``         1       1 to 6     1 to 6   1008    1137   0      1025     1024      0
+``pin_ing``       1       1 to 2     1 to 2   0       518    1024   0        0         0
+``ing_xi``        16      0 to 4     3 to 7   1380    0      0      19       0         11264
+``xi_ts``         1       1 to 5     1 to 5   1023    261    0      1026     1024      0
 ``ts_rd``         1       0 to 1     0 to 1   62      0      0      0        0         0
-``rd_egr``        16      0 to 3     2 to 6   1330    0      0      0        0         11264
+``rd_egr``        16      0 to 3     2 to 6   1335    0      0      0        0         11264
 ``egr_pin``       1       2 to 3     2 to 3   1       0      1024   1024     1024      0
 ``cm_station``    1       0          0        0       0      0      0        0         0
 ``cm_in_sel``     2       0 to 2     2 to 3   15      0      0      64       64        128
-``cm_rd_addr``    2       0 to 3     2 to 4   28      4      0      96       96        192
+``cm_rd_addr``    2       0 to 2     2 to 4   28      5      0      96       96        192
 ``cm_out_sel``    2       0 to 1     2 to 3   1       0      0      80       80        160
-``in_sel_xi``     4       0 to 5     4 to 10  909     0      0      67       64        11616
-``rd_addr_2``     1       1          1        0       0      0      96       96        0
-``rd_addr_ts``    1       1 to 5     1 to 5   33      124    0      96       96        0
-``out_sel_2``     1       1 to 2     1 to 2   0       1      0      80       80        0
-``out_sel_3``     1       1 to 2     1 to 2   0       4      0      80       80        0
-``out_sel_4``     1       1 to 2     1 to 2   0       2      0      80       80        0
-``out_sel_egr``   5       0 to 5     3 to 10  880     0      0      124      122       11639
+``in_sel_xi``     4       0 to 5     4 to 10  907     0      0      70       64        11616
+``rd_addr_2``     1       1 to 2     1 to 2   0       1      0      96       96        0
+``rd_addr_ts``    1       1 to 3     1 to 3   33      27     0      96       96        0
+``out_sel_2``     1       1          1        0       0      0      80       80        0
+``out_sel_3``     1       1          1        0       0      0      80       80        0
+``out_sel_4``     1       1          1        0       0      0      80       80        0
+``out_sel_egr``   5       0 to 5     3 to 10  880     0      0      128      122       11639
 ``engine_read``   2       0 to 2     2 to 6   44      1      0      48       48        992
-``engine_write``  1       0 to 2     2 to 5   31      3      0      175      175       688
+``engine_write``  1       0 to 2     2 to 5   31      18     0      175      175       688
 ``cm_copy``       2       0 to 2     4 to 8   43      2      0      255      255       1376
-``cm_write``      1       1 to 6     1 to 6   308     454    0      256      256       0
+``cm_write``      1       1 to 3     1 to 3   308     123    0      256      256       0
 ================  ======  =========  =======  ======  =====  =====  =======  ========  =====
 
 Fan-in is the number of launch pins per capture pin. Cells counts every
 cell on a path, repeaters included, and Logic counts the distinct cells that
-are not repeaters. Most hold buffers sit between the ingress pins and ING
-(3,783) and on the data and address inputs of the macros (1,715), whose
-typical-only views need 50 ps of hold (Run 0009: First Whole Sign-off Run,
-Diagnosis).
+are not repeaters. Hold buffers are ``HB4xp67`` delay cells. Most of them
+sit between the ingress pins and ING (518) and on the data and address
+inputs of the macros (411 on ``xi_ts``, ``rd_addr_ts`` and ``cm_write``),
+whose typical-only views need 50 ps of hold. In run 0011 these were 3,783
+and 1,715. The port buffers of ``pin_ing`` are delay cells as well (Run
+0012: Hold Repair at its Causes, section 2).
 
 6. Stations of Finding R15
 ==========================
@@ -349,7 +351,7 @@ pins of the connection macros as the data path crosses up to and including
 that station, and the data stations after the use make up the rest of d.
 A field path stops at data stations, so that ``in_sel`` is not counted
 again on its way through XI to EGR. The counts of the final layout of run
-0011 are listed in the table below.
+0012 are listed in the table below.
 
 =========  ======  =======  ============================================  =====  =====  =====
 Path       Launch  Capture  Stations                                      Count  After  Total
@@ -380,7 +382,7 @@ exchanged their sources, and the first of the two ``CONNECT`` commands
 moved other connections between middles with a rearrangement chain of 32
 moves.
 
-The run was simulated on the final netlist of the final layout of run 0011
+The run was simulated on the final netlist of the final layout of run 0012
 (``build/flow/final.v``) with ``make latency-final``. The cells were taken
 from their Liberty functions at TT, without delays, and the memories from
 their own models. The results are listed in the table below.

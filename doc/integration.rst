@@ -8,7 +8,7 @@ Pendant-XC Integration Notes
 
 ``pendant_xc`` is delivered as a hardened block with the views listed below.
 The chip top places two of them, one for each 64-bit half of the port word.
-Every figure in these notes comes from the final layout of run 0010.
+Every figure in these notes comes from the final layout of run 0012.
 
 1. Views
 ========
@@ -88,31 +88,38 @@ reserved tracks                 1,312
 ========
 
 ``VDD`` and ``VSS`` are pins on M9, 23 shapes each. On the testbench
-workload the block draws 180.9 mW at TT, of which 152.4 mW is memory power.
-Its own static drop, fed at those pins, is 1.58% on ``VDD`` and 1.40% on
+workload the block draws 179.1 mW at TT, of which 152.4 mW is memory power.
+Its own static drop, fed at those pins, is 1.59% on ``VDD`` and 1.41% on
 ``VSS``. The top's grid down to the pins must stay within the rest of the
-2.5% budget, about 0.9%.
+2.5% budget, 0.91% on ``VDD`` and 1.09% on ``VSS``.
 
 5. Clocks and Timing
 ====================
 
-The clock insertion delay inside the block is listed in the table below, in
-ps. The port registers lie within 19.6 ps of the mean at SS.
+The clock insertion delay inside the block is listed in the table below,
+as the mean arrival at the registers' clock pins in ps. The mappers' and
+deframers' clocks must match it at each corner. The port registers lie
+within 10.5 ps of the mean at SS.
 
 ==========  ========  ========  ========
 Clock       SS        TT        FF
 ==========  ========  ========  ========
-clk         352.4     256.2     202.1
-mgmt_clk    156.1     112.1     88.0
+clk         353.3     256.7     202.4
+mgmt_clk    157.3     112.9     88.5
 ==========  ========  ========  ========
 
 The specification's port budgets (450 ps in, 500 ps out, 4 ns on the
 register port) are counted from the mean arrival at the registers, not from
 the clock pin, so the top must balance the mappers' and deframers' clocks to
 the block's insertion delay. The timing models state the same in terms of
-the pin. At SS, ``in_data`` needs about 166 ps of hold and allows data up to
-137 ps after the edge at ``clk``, and ``out_data`` follows ``clk`` by about
-480 ps into 15 fF.
+the pin. At SS, ``in_data`` needs 167 ps of hold on average (217 ps at the
+worst bit) and allows data up to 107 ps after the edge at ``clk`` on
+average (35 ps at the worst bit), and ``out_data`` follows ``clk`` by
+480 ps on average into 15 fF (606 ps at the worst bit).
+
+The worst hold slack inside the block is +4.1 ps at FF. The top should
+time the block flat, with the hand-off netlist and SPEF, where its own
+wires and drivers at the ports can take a few ps of that.
 
 Each model was written in a session with one corner loaded, in ``func``
 with the test pins held low, and without the SDC's input driver, which the
@@ -133,3 +140,33 @@ Chains     Clock       Length    Output
 =========  ==========  ========  ==========
 
 ``scan_out`` is held low outside scan mode.
+
+7. Memory Views
+===============
+
+The kit gives ``fakeregfile_128x64`` and ``fakeram7_64x256`` one typical
+Liberty view each, and the block is timed with that view at SS, TT and FF.
+Their cell delays take a 10% derate in place of the 5% of the standard
+cells, and their data and address pins need 50 ps of hold at every corner.
+No memory pin is a port of the block, so the top sees the memory paths only
+through the block's own slack. Every figure that rests on a memory path is
+therefore an estimate: the setup slack into the memories (at least 380 ps at SS)
+and out of them (at least 544 ps), the memory clocks' place in the tree, and
+152.4 mW of the block's power. The memories have no layout, and the
+layout checks treat them as their abstracts.
+
+8. Open Items
+=============
+
+The items that stay open at this layout are listed in the table below.
+
+===================================  ============================================================
+Item                                 Reason
+===================================  ============================================================
+DRC over the whole die               the deck runs on 68 of the die's 338 windows in each sign-off run, and only those 68 windows of this layout have been drawn
+memory timing and power              rest on the memories' typical-only views (section 7)
+memory layout                        the memories are empty cells in the GDS, which the top's merge must accept or fill
+hold inside the block                +4.1 ps at FF, to be confirmed in the top's flat timing (section 5)
+control mutants 98, 104, 105, 108    they change no value that a consumer samples, so no test at the pins sees them (run 0005)
+review-draw mutants 4 and 21         reasoned invisible at the pins (run 0011)
+===================================  ============================================================

@@ -24,4 +24,5 @@ Run    Commit      Stage         WNS      TNS      Hold     Overflow  DRC    Are
 0009   588c1d9     sign-off      +114     0        -3.8     0         0      7,722      ``0009_first_whole_signoff.rst``
 0010   14156d0     sign-off      +117     0        +2.4     0         0      7,801      ``0010_route_repair_signoff.rst``
 0011   f2b351d     sign-off      +117     0        +2.4     0         0      7,801      ``0011_clean_checkout_signoff.rst``
+0012   a6e3d29     sign-off      +113     0        +4.1     0         0      7,478      ``0012_hold_repair_by_class.rst``
 =====  ==========  ============  =======  =======  =======  ========  =====  =========  ===========================

@@ -10,7 +10,7 @@ every word to any egress lane and slot under a connection map held in two
 the pages swap at a multiframe boundary with no word lost or duplicated. A
 request/acknowledge register port on a 100 MHz management clock controls it.
 
-![Routed layout](runs/routed_0010.png)
+![Routed layout](runs/routed_0012.png)
 
 The block is specified in `doc/plan.rst` (Pendant-XC Implementation Plan) and
 `doc/interface.rst` (Pendant-XC Interface Specification). `doc/design_review.rst`
@@ -20,49 +20,55 @@ holds the review findings and the runs that cover them, `doc/bus_plan.rst`
 
 ## Status
 
-The block signs off at its targets. One `make signoff` from a clean
-checkout of commit f2b351d (run 0011) rebuilt every result in 2 h 47 min on
-12 threads and ended in SIGNOFF PASS in both modes at SS, TT and FF, with
-every own check passed. Its layout is the same as that of run 0010. The
-testbench checks added afterwards (commit 2a7bade) were run again on that
-build with the sign-off checks `bench`, `coverage`, `mutants` and `gatesim`.
-The figures below come from the runs named beside them.
+The block signs off at its targets on the layout of run 0012, whose hold
+repair was fixed at its causes: the memories are clocked ahead of the
+registers, the input ports have delay cells as their port buffers, and the
+scan chains take each clock gate's flops as one run. Hold cells fell from
+6,585 to 1,173 and the routed cells from 58,262 to 52,892.
+`make signoff THREADS=12 SIGNOFF_FLAGS=--record` on that layout ended in
+SIGNOFF PASS in both modes at SS, TT and FF, with every own check passed,
+and renewed `runs/signoff.csv`. The layout was built by `make final` in the
+working tree, not from a clean checkout, and its record says what was not
+run. The last clean-checkout run is run 0011, on the layout of run 0010. The figures below come from the runs
+named beside them.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.0 GHz, setup slack >= 0 | +116.7 ps, both modes, extracted | run 0011 |
-| Hold at SS and FF | >= 0 | +4.8 ps at SS, +2.4 ps at FF | run 0011 |
-| Port budgets | 450 ps in, 500 ps out, 4 ns register port | met; port registers within 19.6 ps of the mean clock arrival (own limit 30 ps) | run 0011 |
-| Throughput | 1,024 Gb/s | 1,024 Gb/s | run 0011, bench `workload` |
-| Frame latency | 64 + at most 11 cycles, equal on all lanes | 69 cycles, spread 0 | run 0011, bench `workload` |
+| Core clock at SS, 0.63 V, 100 C | 1.0 GHz, setup slack >= 0 | +112.6 ps, both modes, extracted | run 0012 |
+| Hold at SS and FF | >= 0 | +23.3 ps at SS, +4.1 ps at FF | run 0012 |
+| Port budgets | 450 ps in, 500 ps out, 4 ns register port | met; port registers within 10.5 ps of the mean clock arrival (own limit 30 ps) | run 0012 |
+| Throughput | 1,024 Gb/s | 1,024 Gb/s | run 0012, bench `workload` |
+| Frame latency | 64 + at most 11 cycles, equal on all lanes | 69 cycles on each of the 16 lanes, spread 0, on the RTL and on the final netlist | run 0012, bench `workload`, `make latency-final` |
 | Middle memories | 16 (up to 17) | 16 | run 0001 |
-| Cells | about 48,000 | 47,931 synthesized, 58,262 routed | run 0011 |
-| SLVT share | at most 25% of cells | 5 cells (0.0%) | run 0011 |
-| Utilization at floorplan | 46% | 46.0% (50.6% routed) | run 0011 |
-| Aspect ratio | about 2:1 | 2.01 (247.5 x 123.1 um core) | run 0011 |
-| Pins | lanes west and east in order, the rest south | as specified | run 0011 |
-| Layers | signals on M1 to M7, every third M7 track free | signals on M2 to M7, no shape on a reserved track, abstract included | run 0011 |
-| Static IR drop | at most 2.5% per rail | 1.58% VDD, 1.40% VSS, with 180.9 mW on the workload | run 0011 |
-| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 16 of 20 | run 0011 |
-| RTL coverage | 90% lines and branches | 99.0%, 98.4% | run 0011 |
-| Scan chains | 16 (15 core, 1 management), none across a domain | 16 of 16 shift correctly in the final netlist | run 0011 |
-| Control outputs after reset | never unknown | none unknown in four-state simulation | run 0011 |
-| Equivalence and gate simulation | pass | equiv, rtl and gatesim pass on the final netlist | run 0011 |
-| DRC and LVS | clean | clean on each of 20 draws of 68 windows, 236 of the 338 windows in all; metal traced to the cells' pins | run 0011 |
+| Cells | about 48,000 | 47,931 synthesized, 52,892 routed | run 0012 |
+| SLVT share | at most 25% of cells | 12 cells (0.0%) | run 0012 |
+| Utilization at floorplan | 46% | 46.0% (49.5% routed) | run 0012 |
+| Die area | at most 32,100 um2 | 32,097 um2 (251.856 x 127.44 um) | run 0012 |
+| Aspect ratio | about 2:1 | 2.01 (247.5 x 123.1 um core) | run 0012 |
+| Pins | lanes west and east in order, the rest south | as specified | run 0012 |
+| Layers | signals on M1 to M7, every third M7 track free | signals on M2 to M7, no shape on a reserved track, abstract included | run 0012 |
+| Static IR drop | at most 2.5% per rail | 1.59% VDD, 1.41% VSS, with 179.1 mW on the workload | run 0012 |
+| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 16 of 20 | run 0012 |
+| RTL coverage | 90% lines and branches | 99.0%, 98.4% | run 0012 |
+| Scan chains | 16 (15 core, 1 management), none across a domain | 16 of 16 shift correctly in the final netlist | run 0012 |
+| Control outputs after reset | never unknown | none unknown in four-state simulation | run 0012 |
+| Equivalence and gate simulation | pass | equiv, rtl and gatesim pass on the final netlist | run 0012 |
+| DRC and LVS | clean | clean on the sign-off run's draw of 68 of the die's 338 windows; metal traced to the cells' pins | run 0012 |
 
 Memory paths and power rest on the memories' typical-only views and are
 estimates. Open items and known weaknesses stand in `signoff/pending`.
 
 ### Closed and open
 
-As of run 0011 these are closed: the specification and review table,
+As of run 0012 these are closed: the specification and review table,
 the reference model, the full-size RTL at 16 middles, the testbench with its
-ten runs, the constraints of both modes, the flow from synthesis to GDS with
-scan stitching, clock tree, routing and routed repair, the hand-off views,
-the bus plan, the checks that CI and `make signoff` run, and a
-clean-checkout `make signoff` in one piece. Open are DRC over the 102
-windows of the die that no draw has reached yet, and the items in
-`signoff/pending`.
+ten runs and its per-lane latency, the constraints of both modes, the flow
+from synthesis to GDS with scan stitching, clock tree, routing and two
+rounds of routed repair, hold repair at its causes, the hand-off views with
+their stand-alone SDCs, the bus plan, and the checks that CI and `make
+signoff` run. Open are a clean-checkout `make signoff` of this layout, DRC
+over the windows of the die that no draw of this layout has reached, and
+the items in `signoff/pending`.
 
 ## RTL freeze
 
@@ -89,8 +95,11 @@ on a bad input and must fail there. It takes about 20 minutes on 8 threads.
 
 `make place` rebuilds synthesis, floorplan, power grid, scan and placement
 from a clean checkout into `build/flow/`. `make final` continues through
-the clock tree, global and detailed route, routed repair (`eco`), fill and
-GDS. `make handoff` writes the hand-off views into `build/handoff/`: GDS,
+the clock tree, global and detailed route, two rounds of routed repair
+(`eco`, then `eco2` on the first round's extracted wires), fill and GDS. A
+repair round whose detailed route finds no access to a pin (DRT-1231)
+lists the pin, and make runs the round again with that pin's net routed
+anew. `make handoff` writes the hand-off views into `build/handoff/`: GDS,
 LEF abstract, Liberty at SS, TT and FF, netlist, SPEF and one stand-alone
 SDC for each mode (`pendant_xc_func.sdc`, `pendant_xc_shift.sdc`).
 
@@ -116,8 +125,11 @@ the targets that the command does not measure: the floorplan, pin, layer
 and M7 reservation check on the routed wires and the abstract
 (`check-final`), the SLVT share (`check-vt`), clock arrival at the port
 registers (`check-clocks`), the four-state reset simulation, the scan shift
-simulation of the final netlist, the bus plan and the hand-off SDC
-comparison (`handoff-sdc-check`), each with its failing case. From a clean
+simulation of the final netlist, the bus plan with its station count, the
+hand-off SDC comparison (`handoff-sdc-check`) and the frame latency of
+every lane on the final netlist (`latency-final`), each with its failing
+case. `make hold-classes` counts the hold cells of a layout by the class
+of endpoint that they serve. From a clean
 checkout it took 2 h 47 min on 12 threads (run 0011), most of it in
 detailed routing and the routed repair, and its largest process reached
 30.3 GB. A failing own check must stand in
