@@ -163,7 +163,7 @@ The items that stay open at this layout are listed in the table below.
 ===================================  ============================================================
 Item                                 Reason
 ===================================  ============================================================
-DRC over the whole die               the deck runs on 68 of the die's 338 windows in each sign-off run, and only those 68 windows of this layout have been drawn
+DRC over the whole die               the deck runs on 68 of the die's 338 windows in each sign-off run, and 5 draws have reached 171 windows of this layout
 memory timing and power              rest on the memories' typical-only views (section 7)
 memory layout                        the memories are empty cells in the GDS, which the top's merge must accept or fill
 hold inside the block                +4.1 ps at FF, to be confirmed in the top's flat timing (section 5)

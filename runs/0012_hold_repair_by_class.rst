@@ -339,6 +339,15 @@ When ``flow/eco.tcl`` was then given the names of its two rounds, the
 first round's database was kept rather than built again, since the
 commands of that round did not change. A clean-checkout ``make signoff``
 of this layout has not been run, so neither the retry rule nor the two
-rounds have yet run from end to end under make. DRC has been
-drawn on the 68 windows of the sign-off run only, against 236 of 338 on
-the layout of run 0011.
+rounds have yet run from end to end under make. Beside the sign-off
+run's draw, four more DRC draws were made on this layout (``signoff run
+--only drc --seed 2`` to ``--seed 5``, 2 threads each, 26 minutes side by
+side), all clean:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1613 s
+   171 of 338 windows checked in 5 draws
+
+The other 167 windows of this layout have not been drawn, against 236 of
+338 on the layout of run 0011.

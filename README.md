@@ -53,7 +53,7 @@ named beside them.
 | Scan chains | 16 (15 core, 1 management), none across a domain | 16 of 16 shift correctly in the final netlist | run 0012 |
 | Control outputs after reset | never unknown | none unknown in four-state simulation | run 0012 |
 | Equivalence and gate simulation | pass | equiv, rtl and gatesim pass on the final netlist | run 0012 |
-| DRC and LVS | clean | clean on the sign-off run's draw of 68 of the die's 338 windows; metal traced to the cells' pins | run 0012 |
+| DRC and LVS | clean | clean on each of 5 draws of 68 windows, 171 of the die's 338 windows in all; metal traced to the cells' pins | run 0012 |
 
 Memory paths and power rest on the memories' typical-only views and are
 estimates. Open items and known weaknesses stand in `signoff/pending`.
