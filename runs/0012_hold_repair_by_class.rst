@@ -329,6 +329,15 @@ frames around the workload's swap, and the figures read 69 and 0. With
 the figures now taken from the lanes' own timing, the late-lane case moves
 them to 70 and 1.
 
+A trial of the release bars followed on the same build (``signoff run
+signoff/pendant_xc.toml --release -j 8``, 22 minutes). The record check
+compared the 19 figures with the file just renewed:
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS pendant_xc: 30 passed; not applicable: frozen, antenna, levels, faults
+
 7. Not Run
 ==========
 

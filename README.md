@@ -58,6 +58,18 @@ named beside them.
 Memory paths and power rest on the memories' typical-only views and are
 estimates. Open items and known weaknesses stand in `signoff/pending`.
 
+A trial of the release bars on the same layout, `signoff run
+signoff/pendant_xc.toml --release` on 8 threads, also ended in SIGNOFF
+PASS (30 passed, the record check among them, in 22 minutes). It reported
+four checks as not applicable, with these reasons:
+
+| Check | Reason given by the sign-off command |
+|---|---|
+| `frozen` | the configuration freezes nothing |
+| `antenna` | the kit has no antenna rules |
+| `levels` | no macro is a hardened block with a gds and no netlist |
+| `faults` | no [[fault]] is listed for this run |
+
 ### Closed and open
 
 As of run 0012 these are closed: the specification and review table,
