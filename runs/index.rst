@@ -25,4 +25,5 @@ Run    Commit      Stage         WNS      TNS      Hold     Overflow  DRC    Are
 0010   14156d0     sign-off      +117     0        +2.4     0         0      7,801      ``0010_route_repair_signoff.rst``
 0011   f2b351d     sign-off      +117     0        +2.4     0         0      7,801      ``0011_clean_checkout_signoff.rst``
 0012   a6e3d29     sign-off      +113     0        +4.1     0         0      7,478      ``0012_hold_repair_by_class.rst``
+0013   ce1dde9     release       +113     0        +4.1     0         0      7,478      ``0013_release_1_0.rst``
 =====  ==========  ============  =======  =======  =======  ========  =====  =========  ===========================
