@@ -12,8 +12,10 @@ middle memories and an output crossbar in every 1 ns cycle, steered by a
 every cycle. This plan gives every bus wider than 64 bits between two
 stations its endpoints, pipeline edges, layers and repeaters. The figures of
 sections 3 to 5 and 7 are from run 0012, which traced its final routed
-layout (``build/flow/final.odb``) with ``scripts/bus_plan.py``. Those of
-section 6 are from run 0010.
+layout (``build/flow/final.odb``) with ``scripts/bus_plan.py``. Run 0013
+built the same layout from a clean checkout as release 1.0, and its trace
+and its lane latencies equal those of run 0012 line for line. The figures
+of section 6 are from run 0010.
 
 1. Buses
 ========
@@ -383,7 +385,8 @@ moved other connections between middles with a rearrangement chain of 32
 moves.
 
 The run was simulated on the final netlist of the final layout of run 0012
-(``build/flow/final.v``) with ``make latency-final``. The cells were taken
+(``build/flow/final.v``) with ``make latency-final``, and again on that of
+run 0013, the layout of release 1.0, with the same lines. The cells were taken
 from their Liberty functions at TT, without delays, and the memories from
 their own models. The results are listed in the table below.
 

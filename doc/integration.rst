@@ -8,7 +8,8 @@ Pendant-XC Integration Notes
 
 ``pendant_xc`` is delivered as a hardened block with the views listed below.
 The chip top places two of them, one for each 64-bit half of the port word.
-Every figure in these notes comes from the final layout of run 0012.
+Every figure in these notes comes from the final layout of run 0012, which
+run 0013 built again from a clean checkout, unchanged, as release 1.0.
 
 1. Views
 ========
@@ -163,7 +164,7 @@ The items that stay open at this layout are listed in the table below.
 ===================================  ============================================================
 Item                                 Reason
 ===================================  ============================================================
-DRC over the whole die               the deck runs on 68 of the die's 338 windows in each sign-off run, and 5 draws have reached 171 windows of this layout
+DRC over the whole die               the deck runs on 68 of the die's 338 windows in each sign-off run, and 24 draws have reached 243 windows of this layout
 memory timing and power              rest on the memories' typical-only views (section 7)
 memory layout                        the memories are empty cells in the GDS, which the top's merge must accept or fill
 hold inside the block                +4.1 ps at FF, to be confirmed in the top's flat timing (section 5)

@@ -20,48 +20,51 @@ holds the review findings and the runs that cover them, `doc/bus_plan.rst`
 
 ## Status
 
-The block signs off at its targets on the layout of run 0012, whose hold
-repair was fixed at its causes: the memories are clocked ahead of the
-registers, the input ports have delay cells as their port buffers, and the
-scan chains take each clock gate's flops as one run. Hold cells fell from
-6,585 to 1,173 and the routed cells from 58,262 to 52,892.
-`make signoff THREADS=12 SIGNOFF_FLAGS=--record` on that layout ended in
-SIGNOFF PASS in both modes at SS, TT and FF, with every own check passed,
-and renewed `runs/signoff.csv`. The layout was built by `make final` in the
-working tree, not from a clean checkout, and its record says what was not
-run. The last clean-checkout run is run 0011, on the layout of run 0010. The figures below come from the runs
-named beside them.
+Release 1.0 is commit ce1dde9, tagged `v1.0`. Run 0013 built it from a
+clean checkout with one `make signoff THREADS=12`, which ended in SIGNOFF
+PASS in both modes at SS, TT and FF, with every own check passed, after
+3 h 18 min. Its layout is that of run 0012, in which hold repair was fixed at
+its causes: the memories are clocked ahead of the registers, the input
+ports have delay cells as their port buffers, and the scan chains take
+each clock gate's flops as one run. The routed, repaired and final DEF,
+the final netlist and the final report of run 0013 equal run 0012's byte
+for byte, and the committed views equal the ones that it built. The
+commits after ce1dde9 change documents only: the run record, this status,
+the release note (`doc/release_notes.rst`) and the run names in the Bus
+Plan and the Integration Notes. The figures below come from the runs named
+beside them.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.0 GHz, setup slack >= 0 | +112.6 ps, both modes, extracted | run 0012 |
-| Hold at SS and FF | >= 0 | +23.3 ps at SS, +4.1 ps at FF | run 0012 |
-| Port budgets | 450 ps in, 500 ps out, 4 ns register port | met; port registers within 10.5 ps of the mean clock arrival (own limit 30 ps) | run 0012 |
-| Throughput | 1,024 Gb/s | 1,024 Gb/s | run 0012, bench `workload` |
-| Frame latency | 64 + at most 11 cycles, equal on all lanes | 69 cycles on each of the 16 lanes, spread 0, on the RTL and on the final netlist | run 0012, bench `workload`, `make latency-final` |
+| Core clock at SS, 0.63 V, 100 C | 1.0 GHz, setup slack >= 0 | +112.6 ps, both modes, extracted | run 0013 |
+| Hold at SS and FF | >= 0 | +23.3 ps at SS, +4.1 ps at FF | run 0013 |
+| Port budgets | 450 ps in, 500 ps out, 4 ns register port | met; port registers within 10.5 ps of the mean clock arrival (own limit 30 ps) | run 0013 |
+| Throughput | 1,024 Gb/s | 1,024 Gb/s | run 0013, bench `workload` |
+| Frame latency | 64 + at most 11 cycles, equal on all lanes | 69 cycles on each of the 16 lanes, spread 0, on the RTL and on the final netlist | run 0013, bench `workload`, `make latency-final` |
 | Middle memories | 16 (up to 17) | 16 | run 0001 |
-| Cells | about 48,000 | 47,931 synthesized, 52,892 routed | run 0012 |
-| SLVT share | at most 25% of cells | 12 cells (0.0%) | run 0012 |
-| Utilization at floorplan | 46% | 46.0% (49.5% routed) | run 0012 |
-| Die area | at most 32,100 um2 | 32,097 um2 (251.856 x 127.44 um) | run 0012 |
-| Aspect ratio | about 2:1 | 2.01 (247.5 x 123.1 um core) | run 0012 |
-| Pins | lanes west and east in order, the rest south | as specified | run 0012 |
-| Layers | signals on M1 to M7, every third M7 track free | signals on M2 to M7, no shape on a reserved track, abstract included | run 0012 |
-| Static IR drop | at most 2.5% per rail | 1.59% VDD, 1.41% VSS, with 179.1 mW on the workload | run 0012 |
-| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 16 of 20 | run 0012 |
-| RTL coverage | 90% lines and branches | 99.0%, 98.4% | run 0012 |
-| Scan chains | 16 (15 core, 1 management), none across a domain | 16 of 16 shift correctly in the final netlist | run 0012 |
-| Control outputs after reset | never unknown | none unknown in four-state simulation | run 0012 |
-| Equivalence and gate simulation | pass | equiv, rtl and gatesim pass on the final netlist | run 0012 |
-| DRC and LVS | clean | clean on each of 5 draws of 68 windows, 171 of the die's 338 windows in all; metal traced to the cells' pins | run 0012 |
+| Cells | about 48,000 | 47,931 synthesized, 52,892 routed | run 0013 |
+| SLVT share | at most 25% of cells | 12 cells (0.0%) | run 0013 |
+| Utilization at floorplan | 46% | 46.0% (49.5% routed) | run 0013 |
+| Die area | at most 32,100 um2 | 32,097 um2 (251.856 x 127.44 um) | run 0013 |
+| Aspect ratio | about 2:1 | 2.01 (247.5 x 123.1 um core) | run 0013 |
+| Pins | lanes west and east in order, the rest south | as specified | run 0013 |
+| Layers | signals on M1 to M7, every third M7 track free | signals on M2 to M7, no shape on a reserved track, abstract included | run 0013 |
+| Static IR drop | at most 2.5% per rail | 1.59% VDD, 1.41% VSS, with 179.1 mW on the workload | run 0013 |
+| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 16 of 20 | run 0013 |
+| RTL coverage | 90% lines and branches | 99.0%, 98.4% | run 0013 |
+| Scan chains | 16 (15 core, 1 management), none across a domain | 16 of 16 shift correctly in the final netlist | run 0013 |
+| Control outputs after reset | never unknown | none unknown in four-state simulation | run 0013 |
+| Equivalence and gate simulation | pass | equiv, rtl and gatesim pass on the final netlist | run 0013 |
+| DRC and LVS | clean | clean on each of 24 draws of 68 windows, 243 of the die's 338 windows in all; metal traced to the cells' pins | run 0013 and its DRC draws |
 
 Memory paths and power rest on the memories' typical-only views and are
 estimates. Open items and known weaknesses stand in `signoff/pending`.
 
-A trial of the release bars on the same layout, `signoff run
-signoff/pendant_xc.toml --release` on 8 threads, also ended in SIGNOFF
-PASS (30 passed, the record check among them, in 22 minutes). It reported
-four checks as not applicable, with these reasons:
+The release bars, `signoff run signoff/pendant_xc.toml --release`, were
+run whole on the layout of run 0013 from the release commit and ended in
+SIGNOFF PASS (30 passed, the record check among them, in
+17 minutes on 12 threads). They reported four
+checks as not applicable, with these reasons:
 
 | Check | Reason given by the sign-off command |
 |---|---|
@@ -72,15 +75,17 @@ four checks as not applicable, with these reasons:
 
 ### Closed and open
 
-As of run 0012 these are closed: the specification and review table,
-the reference model, the full-size RTL at 16 middles, the testbench with its
+In release 1.0 these are closed: the specification and review table, the
+reference model, the full-size RTL at 16 middles, the testbench with its
 ten runs and its per-lane latency, the constraints of both modes, the flow
 from synthesis to GDS with scan stitching, clock tree, routing and two
 rounds of routed repair, hold repair at its causes, the hand-off views with
-their stand-alone SDCs, the bus plan, and the checks that CI and `make
-signoff` run. Open are a clean-checkout `make signoff` of this layout, DRC
-over the windows of the die that no draw of this layout has reached, and
-the items in `signoff/pending`.
+their stand-alone SDCs, the bus plan with its station count and the
+latency on the final netlist, the checks that CI and `make signoff` run,
+and a clean-checkout `make signoff` of the release commit. Open are DRC
+over the windows of the die that no draw of this layout has reached, the
+items in `signoff/pending`, and the open items of the Integration Notes
+(section 8), which the release note repeats.
 
 ## RTL freeze
 
@@ -126,8 +131,8 @@ netlist, SPEF and Liberty, and no database of the layout (OpenROAD links
 the netlist against the kit's LEF). The slack of the whole block, of each
 port family and of each port at SS, TT and FF must match the final layout
 under the working SDC within 0.5 ps, and in `func` also the final
-report's. On the final layout of run 0011 both modes match to the reported
-0.1 ps, in `func` with +116.7 ps setup at SS and +2.4 ps hold at FF. Its
+report's. On the final layout of run 0013 both modes match to the reported
+0.1 ps, in `func` with +112.6 ps setup at SS and +4.1 ps hold at FF. Its
 failing case, `make handoff-sdc-check-bad`, removes the hold budget of
 `in_data` and must fail on that family and those ports alone.
 
@@ -142,10 +147,9 @@ hand-off SDC comparison (`handoff-sdc-check`) and the frame latency of
 every lane on the final netlist (`latency-final`), each with its failing
 case. `make hold-classes` counts the hold cells of a layout by the class
 of endpoint that they serve. From a clean
-checkout it took 2 h 47 min on 12 threads (run 0011), most of it in
-detailed routing and the routed repair, and its largest process reached
-30.3 GB. A failing own check must stand in
-`signoff/pending`.
+checkout it took 3 h 18 min on 12 threads (run 0013), most of it in detailed
+routing and the routed repair, and its largest process reached 30.4 GB.
+A failing own check must stand in `signoff/pending`.
 
 ## Tools
 
