@@ -151,6 +151,42 @@ Egress frames are idle while a frame relock is pending (section 1.3). A
 frame relock and a multiframe realignment both set the flag ``RELOCKED`` in
 ``ERROR``. There is no swap decision while the timebase is unlocked.
 
+2.3 Missing strobes
+-------------------
+
+From revision 1 on (``ID`` bits 15:8, section 3.2), a missing strobe is
+flagged in ``ERROR`` and changes nothing else. The lock, the relock, the
+candidates, the idle egress frames and the swap decision behave as in
+revision 0.
+
+While the timebase is locked, a word that the count numbers slot 0 and that
+arrives with ``in_fs`` low sets ``FS_MISSING``. A word that the count numbers
+slot 0 of period 0 and that arrives with ``in_mfs`` low sets ``MFS_MISSING``.
+The two flags are judged independently, so a word at slot 0 of period 0 with
+both strobes low sets both. The expected places follow the count as below.
+
+* The word that locks is not judged, and neither flag is set while the
+  timebase is unlocked. The first word judged is the one after the lock word.
+* While a frame relock is pending, the expected place of the frame strobe
+  stays at slot 0 of the running count. A frame strobe that moves therefore
+  sets ``FS_MISSING`` at its old place, unless that word also has a frame
+  strobe, and ``RELOCKED`` when the timebase relocks.
+* The relock word is slot 0 of the next period and carries a frame strobe.
+  When that period is period 0, the relock word is an expected place of the
+  multiframe strobe. From the relock word on, the expected places follow the
+  new count.
+* While a multiframe candidate is pending, the expected place of the
+  multiframe strobe stays at period 0 of the running count. A multiframe
+  strobe that moves therefore sets ``MFS_MISSING`` at its old place, and
+  ``RELOCKED`` when the multiframe count realigns. From the realigned word on,
+  the expected place follows the new count.
+* ``in_mfs`` without ``in_fs`` at an expected place of both sets
+  ``FS_MISSING`` only. ``in_mfs`` at a word other than slot 0 is ignored, as
+  in revision 0.
+
+A flag is set at most four core cycles after its word is at the pins, so a
+read of ``ERROR`` that follows the word by more than that sees it.
+
 3. Register port
 ================
 
@@ -180,7 +216,8 @@ writes. The registers are listed in the table below.
 =======  ================  ======  =====================================================
 Address  Name              Access  Content
 =======  ================  ======  =====================================================
-0x000    ``ID``            RO      0x5058_0000 plus the number of middle memories (16)
+0x000    ``ID``            RO      bits 31:16 0x5058, bits 15:8 revision, bits 7:0 the
+                                   number of middle memories (16); 0x5058_0110
 0x001    ``STATUS``        RO      bit 0 ``LOCKED``, bit 1 ``BUSY``, bit 2 ``PENDING``,
                                    bit 3 ``ACTIVE`` (0: page A active, 1: page B),
                                    bit 4 ``RELOCKING``
@@ -228,7 +265,14 @@ Bit  Flag               Set when
 5    ``WRITE_ACTIVE``   ``WORD_DATA`` is written while ``WORD_SELECT`` names the
                         active page
 8    ``RELOCKED``       the timebase relocked (section 2.2)
+9    ``FS_MISSING``     a word at the expected place of a frame strobe has
+                        ``in_fs`` low (section 2.3, revision 1 on)
+10   ``MFS_MISSING``    a word at the expected place of a multiframe strobe
+                        has ``in_mfs`` low (section 2.3, revision 1 on)
 ===  =================  ======================================================
+
+Bits 6, 7 and 11 to 31 are reserved. In revision 0, bits 9 and 10 are
+reserved too, and ``ID`` reads 0x5058_0010.
 
 4. Commands
 ===========
