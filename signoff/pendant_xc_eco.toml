@@ -1,19 +1,19 @@
 # ============================================================================
-# pendant_xc.toml : sign-off configuration of pendant_xc
+# pendant_xc_eco.toml : sign-off configuration of the release 1.1 ECO
 # ============================================================================
 
 include  = "signoff/pendant_xc.limits.toml"
 design   = "build/eco/design.json"
 patience = 4
 
-# The database that layout and timing checks read; place or cts during
-# closure work, final at sign-off.
+# The patched design and bench under build/eco, and the ECO layout made
+# from the release 1.0 final database.
 [vars]
 stage = "final"
 flow  = "build/eco/flow"
 
 [files]
-synth = "$flow/synth.v"
+synth = "$flow/synth.v"   # the patched RTL, synthesized with the 1.0 script
 odb   = "$flow/$stage.odb"
 gds   = "$flow/final.gds"
 
@@ -85,21 +85,66 @@ from   = ["core_read_data"]
 reason = "read data, held by the core until its acknowledge falls and taken once the synchronized acknowledge is seen"
 
 # ----------------------------------------------------------------------------
-# Committed hand-off views
+# Committed release 1.1 hand-off views
 # ----------------------------------------------------------------------------
 
 [[rebuilt]]
-committed = "views/pendant_xc.lef"
-built     = "build/handoff/pendant_xc.lef"
+committed = "eco/views/pendant_xc.lef"
+built     = "build/eco/handoff/pendant_xc.lef"
 
 [[rebuilt]]
-committed = "views/pendant_xc_*.lib"
-built     = "build/handoff/pendant_xc_*.lib"
+committed = "eco/views/pendant_xc_*.lib"
+built     = "build/eco/handoff/pendant_xc_*.lib"
 
 [[rebuilt]]
-committed = "views/pendant_xc_func.sdc"
-built     = "build/handoff/pendant_xc_func.sdc"
+committed = "eco/views/pendant_xc_func.sdc"
+built     = "build/eco/handoff/pendant_xc_func.sdc"
 
 [[rebuilt]]
-committed = "views/pendant_xc_shift.sdc"
-built     = "build/handoff/pendant_xc_shift.sdc"
+committed = "eco/views/pendant_xc_shift.sdc"
+built     = "build/eco/handoff/pendant_xc_shift.sdc"
+
+# ----------------------------------------------------------------------------
+# Frozen release 1.0 layout
+# ----------------------------------------------------------------------------
+
+[frozen]
+start  = "build/flow/final.odb"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = [
+  # old read multiplexer of ERROR bits 8 to 10
+  "_75869_", "_75870_", "_75871_", "_75872_", "_75873_",
+  "_75874_", "_75875_", "_75876_", "_75877_", "_75881_",
+  "_75882_", "_75883_", "_75884_", "_75885_", "_75886_",
+  "_75887_", "_75888_",
+  # added registers
+  "fs_missing$_SDFF_PP0_",
+  "mfs_missing$_SDFF_PP0_",
+  "u_register_block.error_flags[9]$_SDFF_PP0_",
+  "u_register_block.error_flags[10]$_SDFF_PP0_",
+]
+reason = "the ECO removes the old read multiplexer of ERROR bits 8 to 10 and adds four registers (FS_MISSING, MFS_MISSING and their two timebase events), which join the clock tree at a leaf"
+
+# ----------------------------------------------------------------------------
+# ECO targets
+# ----------------------------------------------------------------------------
+
+# The patch adds 85 cone cells and four registers and removes 17 gates,
+# and its netlist stage leaves 161 nets to route. The routed repair
+# rounds may add hold cells and reroute their nets, within the margins
+# below. No start cell may move.
+[[goal]]
+figure = "cells_added"
+max    = 110
+
+[[goal]]
+figure = "cells_removed"
+max    = 17
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 200

@@ -28,11 +28,13 @@ fail() {
   exit 2
 }
 
-for file in "$netlist" "$repo/design.json" "$repo/macros/fakeregfile_128x64.sv" "$repo/macros/fakeram7_64x256.sv"; do
+design=${LATENCY_DESIGN:-$repo/design.json}
+
+for file in "$netlist" "$design" "$repo/macros/fakeregfile_128x64.sv" "$repo/macros/fakeram7_64x256.sv"; do
   [ -f "$file" ] || fail "missing $file"
 done
 bench_files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' \
-  "$repo/design.json") || fail "no bench files in design.json"
+  "$design") || fail "no bench files in $design"
 mkdir -p "$out_dir" || fail "cannot create $out_dir"
 rm -rf "$out_dir"/obj "$out_dir"/flat.v "$out_dir"/pendant_xc_late.v "$out_dir"/workload.log "$out_dir"/latency.txt
 start=$(date +%s)
