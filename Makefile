@@ -609,7 +609,9 @@ $(ECO_DESIGN): $(ECO_DIR)/source.stamp
 	scripts/eco/source.sh $(ECO_SRC) $(ECO_PATCHES)
 
 # Synthesis of the patched RTL with the 1.0 script
-$(ECO_FLOW_DIR)/synth.stamp: $(ECO_DIR)/source.stamp flow/synth.tcl $(SETTINGS) FORCE
+# Only the RTL and its patch count here, so that a bench change alone
+# leaves the layout as it is.
+$(ECO_FLOW_DIR)/synth.stamp: eco/rtl.patch $(RTL_FILES) flow/synth.tcl $(SETTINGS) FORCE
 	$(call eco_stamp,$(filter-out FORCE,$^))
 
 $(ECO_FLOW_DIR)/synth.v: $(ECO_FLOW_DIR)/synth.stamp $(ECO_DESIGN)
@@ -655,11 +657,19 @@ $(ECO_FLOW_DIR)/eco_route.odb: $(ECO_FLOW_DIR)/eco_route.stamp
 define run_eco_repair
 	@rm -f $(ECO_FLOW_DIR)/$(1)_access.txt
 	@for attempt in 1 2 3; do \
-	  ECO_STAGE=$(1) ECO_INPUT=$(2) $(MAKE) --no-print-directory eco-attempt ECO_NAME=$(1) FLOW_DIR=$(ECO_FLOW_DIR) && exit 0; \
+	  ECO_STAGE=$(1) ECO_INPUT=$(2) $(MAKE) --no-print-directory eco-repair-attempt ECO_NAME=$(1) && exit 0; \
 	  [ -s $(ECO_FLOW_DIR)/$(1)_access.txt ] || exit 1; \
 	  echo "$(1): attempt $$attempt found no access to $$(wc -l < $(ECO_FLOW_DIR)/$(1)_access.txt) pins"; \
 	done; exit 1
 endef
+
+.PHONY: eco-repair-attempt
+eco-repair-attempt:
+	@echo "== $(ECO_NAME)"
+	@start=$$(date +%s); \
+	FLOW_DIR=$(ECO_FLOW_DIR) $(OPENROAD) -no_init -exit flow/eco.tcl > $(ECO_FLOW_DIR)/$(ECO_NAME).log 2>&1 \
+	  || { tail -20 $(ECO_FLOW_DIR)/$(ECO_NAME).log; exit 1; }; \
+	echo "$(ECO_NAME) $$(( $$(date +%s) - start )) s" | tee $(ECO_FLOW_DIR)/$(ECO_NAME).time
 
 $(ECO_FLOW_DIR)/eco.stamp: $(ECO_FLOW_DIR)/eco_route.odb flow/eco.tcl $(SETTINGS) $(CLOSURE) $(SDC) FORCE
 	$(call eco_stamp,$(filter-out FORCE,$^))

@@ -13,7 +13,10 @@ switch itself. A second reading of the plan and the statement of work added
 cases 16 to 19. The change of the clock plan that schedules the memories
 ahead of the registers and puts delay cells at the input ports (Implementation
 Plan, 10.1 and 10.2) had a reading of its own, by the same method, which
-added cases 20 to 23. Each finding below was corrected in the Pendant-XC
+added cases 20 to 23. Release 1.1, which flags missing frame and multiframe
+strobes and gives the revision in ``ID`` (Interface Specification, 2.3 and
+3.3), was worked through by the same method against the timebase rules, and
+added cases 24 to 31. Each finding below was corrected in the Pendant-XC
 Implementation Plan or the Pendant-XC Interface Specification before the RTL
 was written, or is marked open.
 
@@ -196,3 +199,75 @@ The findings are listed in the table below. Bench runs are named by their
      - minor
      - Corrected to 34.
      - Implementation Plan, 10.1
+   * - 24
+     - While unlocked the count rests at slot 0 of period 0, so a judge that
+       ignores the lock flags every word before the lock. The lock word
+       itself has no earlier place to be judged against.
+     - serious
+     - Neither flag is set while unlocked, and the lock word is not judged.
+       The first word judged is the one after it.
+     - bench run ``missing_strobes`` (strobes missing and irregular while
+       unlocked and after a core reset, first frame strobe after the lock
+       missing)
+   * - 25
+     - A frame strobe that moves leaves its old place empty while the relock
+       is pending. Judged at the candidate's place instead, the move would
+       pass unflagged, and a candidate that never repeats would leave no
+       trace.
+     - serious
+     - The expected place stays at slot 0 of the running count until the
+       relock, so a moved strobe sets ``FS_MISSING`` at its old place,
+       unless that word also has a frame strobe, and ``RELOCKED`` at the
+       relock.
+     - bench runs ``missing_strobes`` (moved 20 late and 10 early for good,
+       late once, early once with the old place kept), ``strobes``
+   * - 26
+     - The relock word is numbered slot 0 of the next period only as it
+       arrives. When that period is period 0, the relock word is an expected
+       place of the multiframe strobe that the old count never showed.
+     - minor
+     - The relock word carries the frame strobe and, at period 0, is judged
+       for ``in_mfs``. From the relock word on, the places follow the new
+       count.
+     - bench runs ``missing_strobes`` (relock onto period 0 gives
+       ``FS_MISSING``, ``MFS_MISSING`` and ``RELOCKED``), ``strobes``
+   * - 27
+     - A multiframe strobe that moves to another period leaves period 0 of
+       the running count empty for 256 periods before the count realigns.
+     - minor
+     - The expected place stays at period 0 of the running count while a
+       multiframe candidate is pending, and follows the realigned count
+       from the realigned word on.
+     - bench runs ``missing_strobes`` (candidate at period 200, old and new
+       period 0 checked), ``strobes``
+   * - 28
+     - ``in_mfs`` is read only with ``in_fs``, so at slot 0 of period 0 with
+       ``in_fs`` low it is unclear whether the multiframe strobe is missing.
+     - minor
+     - The two flags are judged independently. ``in_mfs`` without ``in_fs``
+       sets ``FS_MISSING`` only, and both strobes low set both flags.
+     - bench run ``missing_strobes``
+   * - 29
+     - A clear written while a missing strobe sets the same flag loses the
+       event, and software never sees it.
+     - serious
+     - A new event wins over a clear in the same cycle, and the flag stays
+       set.
+     - bench run ``missing_clear`` (clear and read requested at every cycle
+       offset from 12 before to 8 after the word)
+   * - 30
+     - Benches and drivers that move the strobes on purpose to relock read
+       ``RELOCKED`` alone in revision 0.
+     - minor
+     - The timebase model of the testbench predicts both new flags, and
+       every ``ERROR`` read is compared with it, including the relocks made
+       on purpose.
+     - bench runs ``strobes``, ``commit_window``, ``lookup_active``; every
+       other run reads the new flags clear
+   * - 31
+     - Software cannot tell a revision 0 slice, where bits 9 and 10 of
+       ``ERROR`` are reserved, from one that flags missing strobes.
+     - minor
+     - ``ID`` bits 15:8 give the revision, and revision 1 reads 0x5058_0110.
+     - every bench run reads ``ID`` after reset; bench run
+       ``missing_strobes``

@@ -151,6 +151,38 @@ checkout it took 3 h 18 min on 12 threads (run 0013), most of it in detailed
 routing and the routed repair, and its largest process reached 30.4 GB.
 A failing own check must stand in `signoff/pending`.
 
+## ECO for release 1.1
+
+Release 1.1 adds the strobe flags `FS_MISSING` and `MFS_MISSING` (`ERROR`
+bits 9 and 10) and the revision field of `ID` (Pendant-XC Interface
+Specification, sections 2.3 and 3.2). It is made as an ECO on the
+release 1.0 layout, so the 1.0 RTL, scripts and stages stay as they are
+and `make final` still rebuilds the 1.0 database. The RTL change and the
+testbench change are patches under `eco/`, which `make eco-source`
+applies to a copy of the sources in `build/eco/src/`, with a design
+description `build/eco/design.json` that names the copy.
+
+The ECO stages run into `build/eco/flow/`, each skipped while the content
+of its inputs is unchanged:
+
+| Target | Stage |
+|---|---|
+| `make eco-synth` | the patched RTL through the 1.0 synthesis script |
+| `make eco-patch` | both netlists simulated endpoint by endpoint on 8,192 random patterns, and the cones of the new netlist behind every endpoint that differs (`scripts/eco/cones.py`) |
+| `make eco-netlist` | the cones copied into the 1.0 final database, the gates that drive nothing removed, the added registers made scan flip-flops, stitched into the chain beside the nearest register of their clock and joined to its clock net, the new cells placed with every start cell locked, and the touched nets globally routed (`flow/eco_netlist.tcl`) |
+| `make eco-route` | detailed route of the touched nets, fill and extraction (`flow/eco_route.tcl`) |
+| `make eco-final` | the two routed repair rounds and the final stage of 1.0 on the ECO layout |
+| `make eco-handoff`, `make eco-views` | the hand-off views into `build/eco/handoff/`, and the text views copied to `eco/views/` |
+
+`make eco-signoff` runs `signoff run signoff/pendant_xc_eco.toml`, which
+includes the same locked limits, reads the patched design and bench and
+the ECO layout, and freezes the ports, pins, pin order, outline,
+placement and clock tree of the 1.0 final database (`[frozen]`). Beside it
+run the own checks of 1.0 on the ECO layout and the patched sources, each
+with its failing case (`eco-check-final`, `eco-check-vt`, `eco-check-clocks`,
+`eco-bus-plan`, `eco-four-state`, `eco-scan-shift`, `eco-handoff-sdc-check`,
+`eco-latency`). `make signoff` signs off release 1.0 and then the ECO.
+
 ## Tools
 
 The project needs these installed tools: Yosys (with `read_slang`),
