@@ -130,9 +130,10 @@ reason = "the ECO removes the old read multiplexer of ERROR bits 8 to 10 and add
 # ----------------------------------------------------------------------------
 
 # The patch adds 85 cone cells and four registers and removes 17 gates,
-# and its netlist stage leaves 161 nets to route. The routed repair
-# rounds may add hold cells and reroute their nets, within the margins
-# below. No start cell may move.
+# and its netlist stage leaves 161 nets to route. The detailed router
+# also reroutes nets beside the new wires to clear spacing (114 of them
+# in run 0014), and the routed repair rounds may add hold cells and
+# reroute their nets, within the margins below. No start cell may move.
 [[goal]]
 figure = "cells_added"
 max    = 110
@@ -147,4 +148,4 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 200
+max    = 300
