@@ -1,5 +1,5 @@
 # ==========================================================================
-# eco_netlist.tcl  Functional patch of the frozen layout
+# eco_netlist.tcl  Functional patch and global route on the frozen layout
 # ==========================================================================
 
 package require json
@@ -40,6 +40,11 @@ proc net_signatures {} {
 }
 
 set before [net_signatures]
+
+# The incremental global route takes up only the nets that change in its
+# own session, so it spans the whole patch.
+set_routing_layers -signal [join $signal_layers -] -clock $clock_layers
+global_route -start_incremental
 
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
@@ -444,6 +449,17 @@ set channel [open $out_dir/eco_nets.txt w]
 puts $channel [join [lsort $touched] \n]
 close $channel
 
+global_route -end_incremental
+
+set unguided 0
+foreach name $touched {
+  if {![llength [[$block findNet $name] getGuides]]} {
+    incr unguided
+  }
+}
+if {$unguided} {
+  error "eco: $unguided touched nets have no global route"
+}
 write_db $out_dir/eco_netlist.odb
 
 # ==========================================================================

@@ -1,5 +1,5 @@
 # ==========================================================================
-# eco_route.tcl  Incremental route of the nets that the patch touched
+# eco_route.tcl  Detailed route of the nets that the patch touched
 # ==========================================================================
 
 source flow/settings.tcl
@@ -12,35 +12,17 @@ set channel [open $out_dir/eco_nets.txt]
 set touched [split [string trim [read $channel]] \n]
 close $channel
 
-# ==========================================================================
-# Global route
-# ==========================================================================
-
-set_dont_use $dont_use
-set_routing_layers -signal [join $signal_layers -] -clock $clock_layers
-global_route -start_incremental
-
-# The incremental global route takes up the nets whose pins change in its
-# own session, so one pin of each touched net is connected again here.
-foreach name $touched {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    error "eco: touched net $name is not in the database"
-  }
-  set iterm [lindex [$net getITerms] 0]
-  if {$iterm eq ""} {
-    error "eco: touched net $name has no pin"
-  }
-  $iterm disconnect
-  $iterm connect $net
+if {![grt::have_routes]} {
+  error "eco_netlist.odb holds no global route"
 }
-global_route -end_incremental
+set_routing_layers -signal [join $signal_layers -] -clock $clock_layers
 
 # ==========================================================================
 # Detailed route
 # ==========================================================================
 
 detailed_route -output_drc $out_dir/eco_route_drc.rpt -verbose 1
+write_db $out_dir/eco_route_unfilled.odb
 
 set markers 0
 set category [$block findMarkerCategory DRC]
