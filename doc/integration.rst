@@ -171,3 +171,35 @@ hold inside the block                +4.1 ps at FF, to be confirmed in the top's
 control mutants 98, 104, 105, 108    they change no value that a consumer samples, so no test at the pins sees them (run 0005)
 review-draw mutants 4 and 21         reasoned invisible at the pins (run 0011)
 ===================================  ============================================================
+
+9. Release 1.1
+==============
+
+Release 1.1 is an ECO on the layout of release 1.0. It adds the strobe
+flags ``FS_MISSING`` and ``MFS_MISSING`` in ``ERROR`` bits 9 and 10 and the
+revision in ``ID`` bits 15:8, which reads 0x5058_0110 (Pendant-XC Interface
+Specification, sections 2.3 and 3.2). The figures of this section come from
+the ECO layout of run 0014. What changes for the chip top is listed in the
+table below.
+
+=====================  ======================================================
+View or figure         Release 1.1 against 1.0
+=====================  ======================================================
+Outline and pins       unchanged; the abstract's 2,171 pins equal those of 1.0
+Abstract               four more obstruction rectangles on M2 to M4 over the
+                       register block, no change on M5 to M7
+Timing models          the same arcs, their values within 0.7 ps, and the
+                       area 0.04% larger
+SDCs                   the same budgets, each written against the register
+                       that now lies nearest to the mean clock arrival
+Hold inside the block  +3.1 ps at FF, on the clear path of the added
+                       ``FS_MISSING`` register
+Scan chains            chain 4 has 431 flops and chain 5 has 433, and both now
+                       return their pattern inverted
+=====================  ======================================================
+
+The views of release 1.1 are written by ``make eco-handoff`` into
+``build/eco/handoff/``, and the text views are committed under
+``eco/views/``. The clock insertion delays of section 5 change by 0.2 ps
+at most. Software that reads ``ID`` can tell the two releases apart, and
+must treat bits 9 and 10 of ``ERROR`` as reserved on revision 0.

@@ -21,28 +21,28 @@ The ports are listed in the table below. Budgets count from the mean clock
 arrival at the port registers. In the ``shift`` mode every port is budgeted at
 4 ns each way.
 
-========================  ====  =====  =================  ==========  ==================
-Port                      Dir   Width  Edge               Clock       Budget in ``func``
-========================  ====  =====  =================  ==========  ==================
-``in_data``               in    1024   west, lane 0 north ``clk``     450 ps input delay
-``in_fs``, ``in_mfs``     in    1 each west, south end    ``clk``     450 ps input delay
-``out_data``              out   1024   east, lane 0 north ``clk``     500 ps output delay
-``out_fs``, ``out_mfs``   out   1 each east, south end    ``clk``     500 ps output delay
-``reg_req``               in    1      south              ``mgmt_clk`` 4 ns
-``reg_we``                in    1      south              ``mgmt_clk`` 4 ns
-``reg_addr``              in    12     south              ``mgmt_clk`` 4 ns
-``reg_wdata``             in    32     south              ``mgmt_clk`` 4 ns
-``reg_ack``               out   1      south              ``mgmt_clk`` 4 ns
-``reg_rdata``             out   32     south              ``mgmt_clk`` 4 ns
-``clk``                   in    1      south, middle
-``rst_n``                 in    1      south                          asynchronous
-``mgmt_clk``              in    1      south
-``mgmt_rst_n``            in    1      south                          asynchronous
-``scan_en``               in    1      south                          static in ``func``
-``scan_mode``             in    1      south                          static in ``func``
-``scan_in``               in    16     south
-``scan_out``              out   16     south
-========================  ====  =====  =================  ==========  ==================
+=======================  ===  ======  ==================  ============  ===================
+Port                     Dir  Width   Edge                Clock         Budget in ``func``
+=======================  ===  ======  ==================  ============  ===================
+``in_data``              in   1024    west, lane 0 north  ``clk``       450 ps input delay
+``in_fs``, ``in_mfs``    in   1 each  west, south end     ``clk``       450 ps input delay
+``out_data``             out  1024    east, lane 0 north  ``clk``       500 ps output delay
+``out_fs``, ``out_mfs``  out  1 each  east, south end     ``clk``       500 ps output delay
+``reg_req``              in   1       south               ``mgmt_clk``  4 ns
+``reg_we``               in   1       south               ``mgmt_clk``  4 ns
+``reg_addr``             in   12      south               ``mgmt_clk``  4 ns
+``reg_wdata``            in   32      south               ``mgmt_clk``  4 ns
+``reg_ack``              out  1       south               ``mgmt_clk``  4 ns
+``reg_rdata``            out  32      south               ``mgmt_clk``  4 ns
+``clk``                  in   1       south, middle
+``rst_n``                in   1       south                             asynchronous
+``mgmt_clk``             in   1       south
+``mgmt_rst_n``           in   1       south                             asynchronous
+``scan_en``              in   1       south                             static in ``func``
+``scan_mode``            in   1       south                             static in ``func``
+``scan_in``              in   16      south
+``scan_out``             out  16      south
+=======================  ===  ======  ==================  ============  ===================
 
 Lane i occupies bits 64i+63 down to 64i of ``in_data`` and ``out_data``.
 ``clk`` runs at 1.0 GHz and ``mgmt_clk`` at 100 MHz, asynchronous to each
