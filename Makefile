@@ -586,7 +586,7 @@ LIB_DIR      := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 ECO_LIBS      = $(foreach group,AO INVBUF OA SIMPLE,$(foreach flavor,LVT RVT,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(flavor)_SS_nldm_*.lib.gz)))
 ECO_RTL       = $$(python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
 
-.PHONY: eco-source eco-synth eco-patch eco-netlist eco-route eco-final eco-handoff eco-views eco-checks eco-signoff
+.PHONY: eco-source eco-synth eco-patch eco-netlist eco-route eco-final eco-handoff eco-views eco-picture eco-signoff
 
 eco-source: $(ECO_DESIGN)
 eco-synth: $(ECO_FLOW_DIR)/synth.v
@@ -730,6 +730,11 @@ $(ECO_COPIES): $(ECO_HANDOFF)/pendant_xc.%: $(ECO_FLOW_DIR)/final.%
 
 eco-handoff: $(ECO_HANDOFF)/pendant_xc.lef $(ECO_SDCS) $(ECO_COPIES)
 	@ls $(ECO_HANDOFF)
+
+# Small picture of the ECO layout for its run record
+eco-picture: $(ECO_FLOW_DIR)/final.gds flow/eco_picture.tcl
+	FLOW_DIR=$(ECO_FLOW_DIR) $(OPENROAD) -no_init -exit flow/eco_picture.tcl > $(ECO_FLOW_DIR)/eco_picture.log 2>&1
+	cp $(ECO_FLOW_DIR)/eco_final_small.png runs/routed_0014.png
 
 eco-views: eco-handoff
 	@mkdir -p eco/views

@@ -26,4 +26,5 @@ Run    Commit      Stage         WNS      TNS      Hold     Overflow  DRC    Are
 0011   f2b351d     sign-off      +117     0        +2.4     0         0      7,801      ``0011_clean_checkout_signoff.rst``
 0012   a6e3d29     sign-off      +113     0        +4.1     0         0      7,478      ``0012_hold_repair_by_class.rst``
 0013   ce1dde9     release       +113     0        +4.1     0         0      7,478      ``0013_release_1_0.rst``
+0014   5f11540     ECO sign-off  +112     0        +3.1     0         0      7,485      ``0014_eco_release_1_1.rst``
 =====  ==========  ============  =======  =======  =======  ========  =====  =========  ===========================

@@ -2,12 +2,6 @@
 # ==========================================================================
 # cones.py  Changed register cones between two synthesized netlists
 # ==========================================================================
-"""Compare the 1.0 and the patched synthesized netlists endpoint by
-endpoint and write the cones that the layout must take from the new one.
-
-Usage: cones.py --old OLD.json --new NEW.json --lib LIB... --patch OUT.json
-                --report OUT.rpt
-"""
 
 import argparse
 import gzip

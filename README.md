@@ -34,6 +34,17 @@ the release note (`doc/release_notes.rst`) and the run names in the Bus
 Plan and the Integration Notes. The figures below come from the runs named
 beside them.
 
+Release 1.1, with the strobe flags and the revision field, is in progress
+as an ECO on the release 1.0 layout (section "ECO for release 1.1"). Run
+0014 patched the 1.0 final database with 89 cells, removed 17 and moved
+none, and its sign-off configuration `signoff/pendant_xc_eco.toml` ended
+in SIGNOFF PASS with `frozen` and the ECO's own targets met: setup
++112.0 ps at SS, hold +3.1 ps at FF, 179.2 mW. That run started from an
+existing build. The clean-checkout `make signoff` of the release 1.1
+commit and the release bars of the ECO configuration have not been run
+yet, so release 1.1 is not released and the table below is that of
+release 1.0.
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock at SS, 0.63 V, 100 C | 1.0 GHz, setup slack >= 0 | +112.6 ps, both modes, extracted | run 0013 |
@@ -107,8 +118,11 @@ flow through global placement and scan stitching with its own checks
 (unconstrained endpoints, unmatched constraints, macro legality, supply
 connections, floorplan and scan targets), the scan shift simulation, the
 sign-off checks `lock`, `design`, `bench`, `mutants` and `coverage`, and the sign-off
-command's early check on the placed database. Each own check also runs once
-on a bad input and must fail there. It takes about 20 minutes on 8 threads.
+command's early check on the placed database. It also applies the ECO's
+patches and runs the ECO configuration's `lock`, `design`, `bench`,
+`mutants` and `coverage` and the four-state simulation on the patched
+sources. Each own check also runs once on a bad input and must fail there.
+It takes about 18 minutes on 8 threads.
 
 `make place` rebuilds synthesis, floorplan, power grid, scan and placement
 from a clean checkout into `build/flow/`. `make final` continues through
@@ -181,7 +195,11 @@ placement and clock tree of the 1.0 final database (`[frozen]`). Beside it
 run the own checks of 1.0 on the ECO layout and the patched sources, each
 with its failing case (`eco-check-final`, `eco-check-vt`, `eco-check-clocks`,
 `eco-bus-plan`, `eco-four-state`, `eco-scan-shift`, `eco-handoff-sdc-check`,
-`eco-latency`). `make signoff` signs off release 1.0 and then the ECO.
+`eco-latency`). `make eco-hold-classes` counts the ECO layout's hold
+cells by class. `make signoff` signs off release 1.0 and the ECO, and
+builds the ECO layout while the 1.0 sign-off command runs. The committed
+ECO views carry the banner of the view scripts, which names `make handoff`
+because the same scripts write the 1.0 views.
 
 ## Tools
 
