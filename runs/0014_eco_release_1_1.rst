@@ -106,6 +106,14 @@ global route was moved into the patch stage, around the netlist edit, and
 the stage now stops on a touched net without a route. The run above is the
 second one.
 
+The ECO stages were run a second time, in a fresh clone of commit 1871db3
+whose ``build/flow`` was linked to the same 1.0 build, with
+``make -o build/flow/synth.v -o build/flow/final.gds eco-final THREADS=12``
+while CI ran beside it. The patch, the touched nets, the chain report, the
+places of the added cells, the routed report, the final DEF, the final
+netlist and the final report equal those of this run byte for byte, so
+the ECO repeats exactly at 12 threads. Its detailed route took 1,594 s.
+
 3. Timing, Power and Area
 =========================
 
