@@ -472,19 +472,14 @@ OWN_CHECKS := check-final check-vt check-vt-bad check-clocks check-clocks-bad fo
 scan-shift-final: $(FLOW_DIR)/final.gds
 	$(MAKE) --no-print-directory scan-shift SCAN_DB=$(FLOW_DIR)/final.odb SCAN_SHIFT_DIR=$(SCAN_SHIFT_DIR)/final
 
-# Release 1.0 and its ECO, each signed off with its own checks. The ECO
-# layout is built while release 1.0 is signed off. Its make takes the 1.0
-# netlist and layout as they are, so that the two never check the same
-# content stamps at once.
+# Release 1.0 and its ECO, each signed off with its own checks, one after
+# the other. The ECO's detailed route (27 GB) beside the 1.0 sign-off
+# (the sign-off command and the own checks) ran out of the machine's
+# 47 GB in run 0015, so the ECO layout is built only after release 1.0 is
+# signed off. Both sign-offs run even when the first fails.
 signoff: $(FLOW_DIR)/synth.v $(FLOW_DIR)/final.gds
-	@mkdir -p build/signoff
 	@status=0; \
-	{ $(MAKE) --no-print-directory base-signoff > build/signoff/base_signoff.log 2>&1; \
-	  echo $$? > build/signoff/base_signoff.status; } & \
-	$(MAKE) --no-print-directory -o $(FLOW_DIR)/synth.v -o $(FLOW_DIR)/final.gds eco-final eco-handoff || status=1; \
-	wait; \
-	cat build/signoff/base_signoff.log; \
-	[ "$$(cat build/signoff/base_signoff.status)" = 0 ] || status=1; \
+	$(MAKE) --no-print-directory base-signoff || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
 

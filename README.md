@@ -196,8 +196,9 @@ run the own checks of 1.0 on the ECO layout and the patched sources, each
 with its failing case (`eco-check-final`, `eco-check-vt`, `eco-check-clocks`,
 `eco-bus-plan`, `eco-four-state`, `eco-scan-shift`, `eco-handoff-sdc-check`,
 `eco-latency`). `make eco-hold-classes` counts the ECO layout's hold
-cells by class. `make signoff` signs off release 1.0 and the ECO, and
-builds the ECO layout while the 1.0 sign-off command runs. The committed
+cells by class. `make signoff` signs off release 1.0, then builds the ECO
+layout and signs it off. The two do not overlap, since the ECO's detailed
+route beside the 1.0 sign-off ran out of memory in run 0015. The committed
 ECO views carry the banner of the view scripts, which names `make handoff`
 because the same scripts write the 1.0 views.
 
