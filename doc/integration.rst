@@ -179,8 +179,9 @@ Release 1.1 is an ECO on the layout of release 1.0. It adds the strobe
 flags ``FS_MISSING`` and ``MFS_MISSING`` in ``ERROR`` bits 9 and 10 and the
 revision in ``ID`` bits 15:8, which reads 0x5058_0110 (Pendant-XC Interface
 Specification, sections 2.3 and 3.2). The figures of this section come from
-the ECO layout of run 0014. What changes for the chip top is listed in the
-table below.
+the ECO layout of run 0014, which run 0015 built again from a clean
+checkout with the same views, byte for byte. What changes for the chip top
+is listed in the table below.
 
 =====================  ======================================================
 View or figure         Release 1.1 against 1.0

@@ -27,4 +27,5 @@ Run    Commit      Stage         WNS      TNS      Hold     Overflow  DRC    Are
 0012   a6e3d29     sign-off      +113     0        +4.1     0         0      7,478      ``0012_hold_repair_by_class.rst``
 0013   ce1dde9     release       +113     0        +4.1     0         0      7,478      ``0013_release_1_0.rst``
 0014   5f11540     ECO sign-off  +112     0        +3.1     0         0      7,485      ``0014_eco_release_1_1.rst``
+0015   a772c0d     ECO checkout  +112     0        +3.1     0         0      7,485      ``0015_release_1_1_clean_checkout.rst``
 =====  ==========  ============  =======  =======  =======  ========  =====  =========  ===========================

@@ -39,11 +39,16 @@ as an ECO on the release 1.0 layout (section "ECO for release 1.1"). Run
 0014 patched the 1.0 final database with 89 cells, removed 17 and moved
 none, and its sign-off configuration `signoff/pendant_xc_eco.toml` ended
 in SIGNOFF PASS with `frozen` and the ECO's own targets met: setup
-+112.0 ps at SS, hold +3.1 ps at FF, 179.2 mW. That run started from an
-existing build. The clean-checkout `make signoff` of the release 1.1
-commit and the release bars of the ECO configuration have not been run
-yet, so release 1.1 is not released and the table below is that of
-release 1.0.
++112.0 ps at SS, hold +3.1 ps at FF, 179.2 mW. Run 0015, a clean-checkout
+`make signoff` of commit a772c0d, rebuilt the 1.0 layout and the ECO
+layout with the views of runs 0013 and 0014 byte for byte and their
+recorded figures, and both configurations and every own check passed on
+them; the release bars of the ECO configuration passed on that build too. Its command still ended with exit
+status 2: the ECO's first detailed route, started beside the 1.0 sign-off,
+ran out of memory, and make built it again afterwards. Commit d48f110
+runs the two one after the other. Until a clean-checkout `make signoff`
+of that commit ends with status 0, release 1.1 is not released and the
+table below is that of release 1.0.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -198,7 +203,9 @@ with its failing case (`eco-check-final`, `eco-check-vt`, `eco-check-clocks`,
 `eco-latency`). `make eco-hold-classes` counts the ECO layout's hold
 cells by class. `make signoff` signs off release 1.0, then builds the ECO
 layout and signs it off. The two do not overlap, since the ECO's detailed
-route beside the 1.0 sign-off ran out of memory in run 0015. The committed
+route beside the 1.0 sign-off ran out of memory in run 0015, which took
+3 h 51 min on 12 threads with the ECO layout built twice; the target in
+its present form has not been timed from a clean checkout. The committed
 ECO views carry the banner of the view scripts, which names `make handoff`
 because the same scripts write the 1.0 views.
 
