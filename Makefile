@@ -832,6 +832,25 @@ eco-hold-classes: $(ECO_FLOW_DIR)/final.gds
 	@$(MAKE) --no-print-directory hold-classes HOLD_DB=$(ECO_FLOW_DIR)/final.odb \
 	  HOLD_SPEF=$(ECO_FLOW_DIR)/final.spef HOLD_DIR=$(ECO_DIR)/hold_classes
 
+# Hand-written mutants of the logic that release 1.1 adds, each run
+# through every run of the patched bench; the bad case adds a mutant that
+# changes nothing, which survives and must make the script fail.
+HAND_MUTANT_MODELS := macros/fakeregfile_128x64.sv macros/fakeram7_64x256.sv
+
+.PHONY: eco-hand-mutants eco-hand-mutants-bad
+eco-hand-mutants: $(ECO_DESIGN)
+	@scripts/eco/hand_mutants.py --design $(ECO_DESIGN) --macros $(HAND_MUTANT_MODELS) \
+	  --jobs $(THREADS) --out $(ECO_DIR)/hand_mutants > $(ECO_DIR)/hand_mutants.log; \
+	  status=$$?; cat $(ECO_DIR)/hand_mutants.log; exit $$status
+
+eco-hand-mutants-bad: $(ECO_DESIGN)
+	@scripts/eco/hand_mutants.py --design $(ECO_DESIGN) --macros $(HAND_MUTANT_MODELS) \
+	  --jobs $(THREADS) --out $(ECO_DIR)/hand_mutants_bad --bad > $(ECO_DIR)/hand_mutants_bad.log; \
+	  status=$$?; tail -3 $(ECO_DIR)/hand_mutants_bad.log; \
+	  grep -q "^hand_mutants: survivors: no_change$$" $(ECO_DIR)/hand_mutants_bad.log && [ $$status = 1 ] \
+	  && echo "hand_mutants failed on the mutant that changes nothing as expected" \
+	  || { echo "hand_mutants did not fail on the mutant that changes nothing"; exit 1; }
+
 # ==========================================================================
 # ECO sign-off
 # ==========================================================================
