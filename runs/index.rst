@@ -28,4 +28,6 @@ Run    Commit      Stage         WNS      TNS      Hold     Overflow  DRC    Are
 0013   ce1dde9     release       +113     0        +4.1     0         0      7,478      ``0013_release_1_0.rst``
 0014   5f11540     ECO sign-off  +112     0        +3.1     0         0      7,485      ``0014_eco_release_1_1.rst``
 0015   a772c0d     ECO checkout  +112     0        +3.1     0         0      7,485      ``0015_release_1_1_clean_checkout.rst``
+0016   c4ca98f     release       +112     0        +3.1     0         0      7,485      ``0016_release_1_1.rst``
+0017   4f21e79     RTL checks    n/a      n/a      n/a      n/a       n/a    n/a        ``0017_release_1_1_hand_mutants.rst``
 =====  ==========  ============  =======  =======  =======  ========  =====  =========  ===========================
