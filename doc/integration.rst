@@ -8,8 +8,9 @@ Pendant-XC Integration Notes
 
 ``pendant_xc`` is delivered as a hardened block with the views listed below.
 The chip top places two of them, one for each 64-bit half of the port word.
-Every figure in these notes comes from the final layout of run 0012, which
-run 0013 built again from a clean checkout, unchanged, as release 1.0.
+Sections 1 to 8 give release 1.0: every figure in them comes from the
+final layout of run 0012, which run 0013 built again from a clean checkout,
+unchanged, as release 1.0. Section 9 gives what release 1.1 changes.
 
 1. Views
 ========
@@ -179,9 +180,10 @@ Release 1.1 is an ECO on the layout of release 1.0. It adds the strobe
 flags ``FS_MISSING`` and ``MFS_MISSING`` in ``ERROR`` bits 9 and 10 and the
 revision in ``ID`` bits 15:8, which reads 0x5058_0110 (Pendant-XC Interface
 Specification, sections 2.3 and 3.2). The figures of this section come from
-the ECO layout of run 0014, which run 0015 built again from a clean
-checkout with the same views, byte for byte. What changes for the chip top
-is listed in the table below.
+the ECO layout of run 0014, which runs 0015 and 0016 built again from a
+clean checkout with the same views, byte for byte; run 0016 is the build
+of release 1.1 (commit c4ca98f, tag ``v1.1``). What changes for the chip
+top is listed in the table below.
 
 =====================  ======================================================
 View or figure         Release 1.1 against 1.0

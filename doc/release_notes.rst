@@ -1,10 +1,130 @@
 .. ============================================================================
-.. release_notes.rst : contents and rebuild of release 1.0
+.. release_notes.rst : contents and rebuild of releases 1.0 and 1.1
 .. ============================================================================
 
 ==============================
-Pendant-XC Release 1.0
+Pendant-XC Release Notes
 ==============================
+
+Two releases of ``pendant_xc`` stand: release 1.0, the hardened block as
+first signed off, and release 1.1, an ECO on the layout of release 1.0 that
+adds the strobe flags and the revision field. Section 1 gives release 1.1,
+section 2 release 1.0 and section 3 how to rebuild each of them.
+
+1. Release 1.1
+==============
+
+Release 1.1 is built from commit c4ca98f (tag ``v1.1``). Run 0016 built
+that commit from a clean checkout with one ``make signoff THREADS=12``,
+which rebuilt the layout of release 1.0, signed it off, made the ECO on
+its final database and signed the ECO layout off with
+``signoff/pendant_xc_eco.toml``. The command ended with exit status 0:
+both configurations ended in SIGNOFF PASS in both modes at SS, TT and FF,
+and every own check passed on both layouts. The release bars of the ECO
+configuration (``signoff run signoff/pendant_xc_eco.toml --release``) also
+ended in SIGNOFF PASS on that layout, with ``frozen`` judged. The commits
+after c4ca98f add the run records, the README's status, this note, the
+run names in the Integration Notes and the hand-mutant script with its two
+make targets (run 0017), which ``make signoff`` does not run. They change
+no source, patch, flow script, constraint, view or configuration.
+
+1.1 Change
+----------
+
+The change is given in the Pendant-XC Interface Specification, sections
+2.3 and 3.2, and in the table below. Nothing else in the block's behaviour
+changes.
+
+==================  ==========================================================
+Item                Release 1.1
+==================  ==========================================================
+``ERROR`` bit 9     ``FS_MISSING``: a word at the expected place of a frame
+                    strobe has ``in_fs`` low while the timebase is locked
+``ERROR`` bit 10    ``MFS_MISSING``: a word at the expected place of a
+                    multiframe strobe has ``in_mfs`` low while locked
+Both flags          sticky, cleared by writing 1; an event in the clearing
+                    cycle wins, as for the other flags
+``ID`` bits 15:8    revision, 1 in release 1.1 and 0 in release 1.0, so that
+                    ``ID`` reads 0x5058_0110
+==================  ==========================================================
+
+1.2 Contents
+------------
+
+The RTL, scripts and stages of release 1.0 are unchanged in release 1.1,
+so ``make final`` still builds the layout of release 1.0. Release 1.1 adds
+the files in the table below.
+
+=================================  ============================================================
+File or folder                     Content
+=================================  ============================================================
+``eco/rtl.patch``                  the RTL change, applied to a copy of the sources in ``build/eco/src/``
+``eco/tb.patch``                   the testbench change: the flags in the timebase model, two new runs
+``eco/four_state.patch``           the four-state reset simulation reads ``ERROR`` too
+``scripts/eco/``                   the source copy, the endpoint comparison of both netlists and the hand mutants
+``flow/eco_netlist.tcl``           the netlist patch on the 1.0 final database, placement of the new cells, global route
+``flow/eco_route.tcl``             detailed route of the touched nets, fill and extraction
+``signoff/pendant_xc_eco.toml``    sign-off configuration of the ECO, with its frozen table and targets
+``eco/views/``                     text views of release 1.1
+=================================  ============================================================
+
+1.3 Views
+---------
+
+The views of release 1.1 have the names and formats of release 1.0
+(section 2.2). ``make eco-handoff`` writes them into
+``build/eco/handoff/``, and the text views are committed under
+``eco/views/`` and held equal to the built ones by the ECO configuration's
+check ``rebuilt``. Their banner names ``make handoff``, since the same view
+scripts write the views of both releases. The abstract keeps the 2,171
+pins of release 1.0 and adds four obstruction rectangles. What changes for
+the chip top is given in the Pendant-XC Integration Notes, section 9.
+
+1.4 Figures
+-----------
+
+The main figures of run 0016 are listed in the table below, with release
+1.0 beside them.
+
+=============================  ==============================  ==============================
+Figure                         Release 1.1 (run 0016)          Release 1.0 (run 0013)
+=============================  ==============================  ==============================
+Setup slack, func              +112.0 ps at SS, +272.0 at TT,  +112.6 ps at SS, +270.5 at TT,
+                               +325.2 at FF                    +324.7 at FF
+Hold slack                     +23.3 ps at SS, +12.3 at TT,    +23.3 ps at SS, +12.3 at TT,
+                               +3.1 at FF                      +4.1 at FF
+Cells                          52,964 routed, 1,173 hold       52,892 routed, 1,173 hold
+Cell area                      7,485.0 um2                     7,478.4 um2
+Die                            251.856 x 127.44 um,            251.856 x 127.44 um,
+                               32,097 um2                      32,097 um2
+Power on the workload          179.2 mW                        179.1 mW
+Static IR drop                 1.59% VDD, 1.41% VSS            1.59% VDD, 1.41% VSS
+Frame latency                  69 cycles on each lane          69 cycles on each lane
+Throughput                     1,024 Gb/s                      1,024 Gb/s
+Mutants caught                 30 of 30, 16 of 20, and 14 of   30 of 30, 16 of 20
+                               14 by hand (run 0017)
+ECO                            89 cells added, 17 removed,     n/a
+                               0 moved, 275 nets rerouted
+=============================  ==============================  ==============================
+
+1.5 Known Open Items
+--------------------
+
+The open items of release 1.0 (section 2.4) stand in release 1.1, apart
+from the hold figure, which the table below gives anew. It adds the
+items below it.
+
+===================================  ============================================================
+Item                                 Reason
+===================================  ============================================================
+hold inside the block                +3.1 ps at FF on the clear path of the added ``FS_MISSING`` register, to be confirmed in the top's flat timing
+mutants in the added logic           the sign-off draw placed none of its mutants there; 14 hand-written mutants are all caught (run 0017), but they do not cover every expression
+clear meeting a strobe event         the bench sets a clear against a strobe event only with its own timing of a register write
+DRC of the ECO layout                the sign-off draw and seven draws of run 0014 reached all 12 windows that hold an added cell; the windows of the rerouted nets outside them were not listed
+===================================  ============================================================
+
+2. Release 1.0
+==============
 
 Release 1.0 of ``pendant_xc`` is the hardened 64-bit slice of the 16-lane
 cross-connect, at 1.0 GHz in ASAP7, as built from commit ce1dde9 (tag
@@ -12,12 +132,17 @@ cross-connect, at 1.0 GHz in ASAP7, as built from commit ce1dde9 (tag
 ``make signoff THREADS=12`` and ended in SIGNOFF PASS in both modes at SS,
 TT and FF, with every own check passed. The release bars (``signoff run
 signoff/pendant_xc.toml --release``) also ended in SIGNOFF PASS on that
-layout. The commits after ce1dde9 add only this note, the run record,
-the README's status and the run names in the Bus Plan and the Integration
-Notes. They change no source, script, constraint, view or configuration.
+layout. The commits from ce1dde9 to c6e5dd5 add only this note, the run
+record, the README's status and the run names in the Bus Plan and the
+Integration Notes. The commits of release 1.1 after them leave the RTL,
+the testbench, the constraints, the views and the flow scripts of release
+1.0 as they are; of its own checks, the latency script gains a choice of
+design description and the DRC window script a list of cells to place.
+Its layout is rebuilt unchanged by ``make signoff`` of release 1.1 (run
+0016).
 
-1. Contents
-===========
+2.1 Contents
+------------
 
 The release holds the block's sources, its checks and its records, listed
 in the table below.
@@ -39,8 +164,8 @@ Folder              Content
 ``runs/``           run records, their index and ``signoff.csv``
 ==================  ==========================================================
 
-2. Views
-========
+2.2 Views
+---------
 
 The chip top takes the views in the table below. The text views are
 committed under ``views/`` and held equal to the built ones by the sign-off
@@ -65,8 +190,8 @@ How the top reads the SDCs, the reserved M7 tracks, the clock insertion
 at each corner, the IR-drop share and the scan chains are given in the
 Pendant-XC Integration Notes.
 
-3. Figures
-==========
+2.3 Figures
+-----------
 
 The main figures of run 0013 are listed in the table below.
 
@@ -84,8 +209,8 @@ Frame latency                  69 cycles on each of the 16 lanes, on the final n
 Throughput                     1,024 Gb/s
 =============================  ==============================================
 
-4. Known Open Items
-===================
+2.4 Known Open Items
+--------------------
 
 The items that stay open in release 1.0 are listed in the table below.
 
@@ -106,12 +231,12 @@ sign-off command reports four checks as not applicable on this design:
 no antenna rules), ``levels`` (no macro is a hardened block with a GDS and
 no netlist) and ``faults`` (no fault is listed).
 
-5. Rebuilding
+3. Rebuilding
 =============
 
-The release is rebuilt from its tag in a clone of the repository, with the
-installed tools that the README names and ``FLOW_HOME``, ``PDK_ROOT`` and
-``PYTHON_EXE`` set:
+Each release is rebuilt from its tag in a clone of the repository, with
+the installed tools that the README names and ``FLOW_HOME``, ``PDK_ROOT``
+and ``PYTHON_EXE`` set. Release 1.0:
 
 .. code-block:: text
 
@@ -122,6 +247,22 @@ This builds the layout from the RTL to GDS, writes the views, runs the own
 checks and runs the sign-off command whole. On 15 cores with 12 threads it
 took 3 h 18 min (run 0013), most of it in detailed routing and the routed
 repair, and its largest process reached 30.4 GB. It repeated the layout of
-run 0012 exactly on the same 12 threads, and the views with it. Another
-thread count was not tried and may route differently. ``make handoff``
-alone gives the views in ``build/handoff/`` once the layout is built.
+run 0012 exactly on the same 12 threads, and the views with it. ``make
+handoff`` alone gives the views in ``build/handoff/`` once the layout is
+built.
+
+Release 1.1:
+
+.. code-block:: text
+
+   git checkout v1.1
+   make signoff THREADS=12
+
+This builds and signs off release 1.0 as above, then applies the patches
+under ``eco/``, builds the ECO layout on the 1.0 final database and signs
+it off with its own checks. It took 3 h 56 min on 12 threads (run 0016),
+and its largest process reached 31.1 GB. The 1.0 layout and the ECO layout
+repeated runs 0013 and 0014 on the same 12 threads, with the committed
+views of both. ``make eco-handoff`` alone gives the views of release 1.1
+in ``build/eco/handoff/`` once the ECO layout is built. Another thread
+count was not tried for either release and may route differently.

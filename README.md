@@ -10,7 +10,7 @@ every word to any egress lane and slot under a connection map held in two
 the pages swap at a multiframe boundary with no word lost or duplicated. A
 request/acknowledge register port on a 100 MHz management clock controls it.
 
-![Routed layout](runs/routed_0012.png)
+![Routed layout of release 1.1](runs/routed_0014.png)
 
 The block is specified in `doc/plan.rst` (Pendant-XC Implementation Plan) and
 `doc/interface.rst` (Pendant-XC Interface Specification). `doc/design_review.rst`
@@ -20,71 +20,61 @@ holds the review findings and the runs that cover them, `doc/bus_plan.rst`
 
 ## Status
 
-Release 1.0 is commit ce1dde9, tagged `v1.0`. Run 0013 built it from a
-clean checkout with one `make signoff THREADS=12`, which ended in SIGNOFF
-PASS in both modes at SS, TT and FF, with every own check passed, after
-3 h 18 min. Its layout is that of run 0012, in which hold repair was fixed at
-its causes: the memories are clocked ahead of the registers, the input
-ports have delay cells as their port buffers, and the scan chains take
-each clock gate's flops as one run. The routed, repaired and final DEF,
-the final netlist and the final report of run 0013 equal run 0012's byte
-for byte, and the committed views equal the ones that it built. The
-commits after ce1dde9 change documents only: the run record, this status,
-the release note (`doc/release_notes.rst`) and the run names in the Bus
-Plan and the Integration Notes. The figures below come from the runs named
-beside them.
-
-Release 1.1, with the strobe flags and the revision field, is in progress
-as an ECO on the release 1.0 layout (section "ECO for release 1.1"). Run
-0014 patched the 1.0 final database with 89 cells, removed 17 and moved
-none, and its sign-off configuration `signoff/pendant_xc_eco.toml` ended
-in SIGNOFF PASS with `frozen` and the ECO's own targets met: setup
-+112.0 ps at SS, hold +3.1 ps at FF, 179.2 mW. Run 0015, a clean-checkout
-`make signoff` of commit a772c0d, rebuilt the 1.0 layout and the ECO
-layout with the views of runs 0013 and 0014 byte for byte and their
-recorded figures, and both configurations and every own check passed on
-them; the release bars of the ECO configuration passed on that build too. Its command still ended with exit
-status 2: the ECO's first detailed route, started beside the 1.0 sign-off,
-ran out of memory, and make built it again afterwards. Commit d48f110
-runs the two one after the other. Until a clean-checkout `make signoff`
-of that commit ends with status 0, release 1.1 is not released and the
-table below is that of release 1.0.
+Release 1.1 is commit c4ca98f, tagged `v1.1`. It is an ECO on release 1.0
+(commit ce1dde9, tag `v1.0`, run 0013), which stays its base: it adds the
+strobe flags `FS_MISSING` and `MFS_MISSING` and the revision field of `ID`
+(section "ECO for release 1.1"). Run 0016 built it from a clean checkout
+with one `make signoff THREADS=12`, which rebuilt the 1.0 layout, signed it
+off, built the ECO layout on its final database and signed that off, and
+ended with exit status 0 after 3 h 56 min. Both configurations ended in
+SIGNOFF PASS in both modes at SS, TT and FF, and every own check passed on
+both layouts. Both layouts equal those of run 0015 byte for byte (final
+DEF, netlist and report), the 1.0 views equal those committed from run
+0013, and the ECO views those committed from run 0014. The release bars of the ECO
+configuration passed on that build with `frozen` judged. The commits after
+c4ca98f add the run records, this status, the release note
+(`doc/release_notes.rst`), the run names in the Integration Notes and the
+hand-mutant targets (run 0017), which `make signoff` does not run. The
+figures below are those of release 1.1, from the runs named beside them.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.0 GHz, setup slack >= 0 | +112.6 ps, both modes, extracted | run 0013 |
-| Hold at SS and FF | >= 0 | +23.3 ps at SS, +4.1 ps at FF | run 0013 |
-| Port budgets | 450 ps in, 500 ps out, 4 ns register port | met; port registers within 10.5 ps of the mean clock arrival (own limit 30 ps) | run 0013 |
-| Throughput | 1,024 Gb/s | 1,024 Gb/s | run 0013, bench `workload` |
-| Frame latency | 64 + at most 11 cycles, equal on all lanes | 69 cycles on each of the 16 lanes, spread 0, on the RTL and on the final netlist | run 0013, bench `workload`, `make latency-final` |
+| Core clock at SS, 0.63 V, 100 C | 1.0 GHz, setup slack >= 0 | +112.0 ps, both modes, extracted | run 0016 |
+| Hold at SS and FF | >= 0 | +23.3 ps at SS, +3.1 ps at FF | run 0016 |
+| Port budgets | 450 ps in, 500 ps out, 4 ns register port | met; port registers within 10.4 ps of the mean clock arrival (own limit 30 ps) | run 0016 |
+| Throughput | 1,024 Gb/s | 1,024 Gb/s | run 0016, bench `workload` |
+| Frame latency | 64 + at most 11 cycles, equal on all lanes | 69 cycles on each of the 16 lanes, spread 0, on the RTL and on the final netlist | run 0016, bench `workload`, `make eco-latency` |
 | Middle memories | 16 (up to 17) | 16 | run 0001 |
-| Cells | about 48,000 | 47,931 synthesized, 52,892 routed | run 0013 |
-| SLVT share | at most 25% of cells | 12 cells (0.0%) | run 0013 |
-| Utilization at floorplan | 46% | 46.0% (49.5% routed) | run 0013 |
-| Die area | at most 32,100 um2 | 32,097 um2 (251.856 x 127.44 um) | run 0013 |
-| Aspect ratio | about 2:1 | 2.01 (247.5 x 123.1 um core) | run 0013 |
-| Pins | lanes west and east in order, the rest south | as specified | run 0013 |
-| Layers | signals on M1 to M7, every third M7 track free | signals on M2 to M7, no shape on a reserved track, abstract included | run 0013 |
-| Static IR drop | at most 2.5% per rail | 1.59% VDD, 1.41% VSS, with 179.1 mW on the workload | run 0013 |
-| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 16 of 20 | run 0013 |
-| RTL coverage | 90% lines and branches | 99.0%, 98.4% | run 0013 |
-| Scan chains | 16 (15 core, 1 management), none across a domain | 16 of 16 shift correctly in the final netlist | run 0013 |
-| Control outputs after reset | never unknown | none unknown in four-state simulation | run 0013 |
-| Equivalence and gate simulation | pass | equiv, rtl and gatesim pass on the final netlist | run 0013 |
-| DRC and LVS | clean | clean on each of 24 draws of 68 windows, 243 of the die's 338 windows in all; metal traced to the cells' pins | run 0013 and its DRC draws |
+| Cells | about 48,000 | 47,797 synthesized, 52,964 routed | run 0016 |
+| SLVT share | at most 25% of cells | 12 cells (0.0%) | run 0016 |
+| Utilization at floorplan | 46% | 46.0% (49.5% routed) | run 0016 |
+| Die area | at most 32,100 um2 | 32,097 um2 (251.856 x 127.44 um) | run 0016 |
+| Aspect ratio | about 2:1 | 2.01 (247.5 x 123.1 um core) | run 0016 |
+| Pins | lanes west and east in order, the rest south | as specified, the 2,171 pins of release 1.0 unchanged | run 0016 |
+| Layers | signals on M1 to M7, every third M7 track free | signals on M2 to M7, no shape on a reserved track, abstract included | run 0016 |
+| Static IR drop | at most 2.5% per rail | 1.59% VDD, 1.41% VSS, with 179.2 mW on the workload | run 0016 |
+| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 16 of 20; 14 of 14 hand mutants of the added logic | run 0016, run 0017 |
+| RTL coverage | 90% lines and branches | 99.0%, 98.4% | run 0016 |
+| Scan chains | 16 (15 core, 1 management), none across a domain | 16 of 16 shift correctly in the final netlist | run 0016 |
+| Control outputs after reset | never unknown | none unknown in four-state simulation, `ERROR` included | run 0016 |
+| Equivalence and gate simulation | pass | equiv, rtl and gatesim pass on the final netlist against the patched RTL | run 0016 |
+| ECO size | frozen start, own targets | 89 cells added, 17 removed, 0 moved, 275 nets rerouted; ports, pins, outline, placement and clock tree frozen | run 0016 |
+| DRC and LVS | clean | clean on the sign-off draw of 68 windows; the draws of run 0014 reached all 12 windows that hold an added cell; metal traced to the cells' pins | run 0016, run 0014 |
 
 Memory paths and power rest on the memories' typical-only views and are
 estimates. Open items and known weaknesses stand in `signoff/pending`.
 
-The release bars, `signoff run signoff/pendant_xc.toml --release`, were
-run whole on the layout of run 0013 from the release commit and ended in
-SIGNOFF PASS (30 passed, the record check among them, in
-17 minutes on 12 threads). They reported four
-checks as not applicable, with these reasons:
+The release bars of release 1.1, `signoff run signoff/pendant_xc_eco.toml
+--release`, were run whole on the build of run 0016 from the project's
+root and ended in SIGNOFF PASS (31 passed, with `lock`, `rebuilt`,
+`frozen`, `goals` and `record` among them, in 12 minutes on 12 threads).
+Those of release 1.0 (`signoff/pendant_xc.toml`) passed on run 0013's
+layout (30 passed), with `frozen` not applicable there since that
+configuration freezes nothing. Both reported these checks as not
+applicable, with these reasons:
 
 | Check | Reason given by the sign-off command |
 |---|---|
-| `frozen` | the configuration freezes nothing |
 | `antenna` | the kit has no antenna rules |
 | `levels` | no macro is a hardened block with a gds and no netlist |
 | `faults` | no [[fault]] is listed for this run |
@@ -98,10 +88,17 @@ from synthesis to GDS with scan stitching, clock tree, routing and two
 rounds of routed repair, hold repair at its causes, the hand-off views with
 their stand-alone SDCs, the bus plan with its station count and the
 latency on the final netlist, the checks that CI and `make signoff` run,
-and a clean-checkout `make signoff` of the release commit. Open are DRC
-over the windows of the die that no draw of this layout has reached, the
-items in `signoff/pending`, and the open items of the Integration Notes
-(section 8), which the release note repeats.
+and a clean-checkout `make signoff` of the release commit. Release 1.1
+closes the strobe flags and the revision field as an ECO on that layout:
+the patch and its tests, the ECO stages, the ECO configuration with its
+frozen table and targets, the own checks on the ECO layout, the views of
+release 1.1 and a clean-checkout `make signoff` of its commit with exit
+status 0. Open are DRC over the windows of the die that no draw has
+reached, the items in `signoff/pending`, the open items of the
+Integration Notes (section 8), and those that the release note adds for
+release 1.1: hold of +3.1 ps at FF on the added register's clear path,
+mutants of the added logic only by hand (14, all caught), and a clear
+meeting a strobe event tried only at the bench's own write timing.
 
 ## RTL freeze
 
@@ -165,9 +162,11 @@ simulation of the final netlist, the bus plan with its station count, the
 hand-off SDC comparison (`handoff-sdc-check`) and the frame latency of
 every lane on the final netlist (`latency-final`), each with its failing
 case. `make hold-classes` counts the hold cells of a layout by the class
-of endpoint that they serve. From a clean
-checkout it took 3 h 18 min on 12 threads (run 0013), most of it in detailed
+of endpoint that they serve. At release 1.0 (tag `v1.0`), from a clean
+checkout, it took 3 h 18 min on 12 threads (run 0013), most of it in detailed
 routing and the routed repair, and its largest process reached 30.4 GB.
+From release 1.1 on it also builds and signs off the ECO (section "ECO for
+release 1.1").
 A failing own check must stand in `signoff/pending`.
 
 ## ECO for release 1.1
@@ -203,9 +202,18 @@ with its failing case (`eco-check-final`, `eco-check-vt`, `eco-check-clocks`,
 `eco-latency`). `make eco-hold-classes` counts the ECO layout's hold
 cells by class. `make signoff` signs off release 1.0, then builds the ECO
 layout and signs it off. The two do not overlap, since the ECO's detailed
-route beside the 1.0 sign-off ran out of memory in run 0015, which took
-3 h 51 min on 12 threads with the ECO layout built twice; the target in
-its present form has not been timed from a clean checkout. The committed
+route beside the 1.0 sign-off ran out of memory in run 0015. From a clean
+checkout it took 3 h 56 min on 12 threads (run 0016), and its largest
+process reached 31.1 GB.
+
+`make eco-hand-mutants` compiles the patched bench once with 14
+hand-written mutants of the added logic, each chosen by a plusarg, and
+runs every bench run against each (`scripts/eco/hand_mutants.py`, with a
+behavioural clock gate for this simulation only); every mutant must be
+caught. Its failing case, `make eco-hand-mutants-bad`, adds a mutant that
+changes nothing, which survives and must fail the script. Neither runs
+in `make signoff` or CI; they take about 20 minutes each on 3 threads
+(run 0017). The committed
 ECO views carry the banner of the view scripts, which names `make handoff`
 because the same scripts write the 1.0 views.
 
