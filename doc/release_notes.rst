@@ -83,14 +83,20 @@ the chip top is given in the Pendant-XC Integration Notes, section 9.
 1.4 Figures
 -----------
 
-The main figures of run 0016 are listed in the table below, with release
-1.0 beside them.
+The main figures of run 0016 are listed in the table below, for the ECO
+layout and for the release 1.0 layout that the same run built and signed
+off first (the layout of run 0013). The slack figures are the sign-off
+command's, the smaller of the register and the output-port slack of each
+corner. The flow's own final report gives +270.5 and +324.7 ps at TT and FF
+for release 1.0 and +270.8 and +325.0 ps for release 1.1, and the SS and
+hold figures of both timers agree; the cause of the difference at TT and
+FF was not traced.
 
 =============================  ==============================  ==============================
-Figure                         Release 1.1 (run 0016)          Release 1.0 (run 0013)
+Figure                         Release 1.1 (run 0016)          Release 1.0 (run 0016)
 =============================  ==============================  ==============================
-Setup slack, func              +112.0 ps at SS, +272.0 at TT,  +112.6 ps at SS, +270.5 at TT,
-                               +325.2 at FF                    +324.7 at FF
+Setup slack, func              +112.0 ps at SS, +272.0 at TT,  +112.6 ps at SS, +270.9 at TT,
+                               +325.2 at FF                    +324.8 at FF
 Hold slack                     +23.3 ps at SS, +12.3 at TT,    +23.3 ps at SS, +12.3 at TT,
                                +3.1 at FF                      +4.1 at FF
 Cells                          52,964 routed, 1,173 hold       52,892 routed, 1,173 hold
