@@ -71,7 +71,9 @@
       "+test=after_swap",
       "+test=lookup_active",
       "+test=refused",
-      "+test=r1_chain"
+      "+test=r1_chain",
+      "+test=missing_strobes",
+      "+test=missing_clear"
     ],
     "timescale": "1ns/1ps"
   },

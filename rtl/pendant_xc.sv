@@ -148,6 +148,8 @@ module pendant_xc
   logic                       relocking;
   logic                       relocked;
   logic                       frame_relocked;
+  logic                       fs_missing;
+  logic                       mfs_missing;
   logic                       decision_point;
   logic                       decision_near;
   logic                       init_done;
@@ -167,6 +169,8 @@ module pendant_xc
     .relocking        (relocking),
     .relocked         (relocked),
     .frame_relocked   (frame_relocked),
+    .fs_missing       (fs_missing),
+    .mfs_missing      (mfs_missing),
     .decision_point   (decision_point),
     .decision_near    (decision_near),
     .egress_on        (egress_on),
@@ -314,6 +318,8 @@ module pendant_xc
     .locked            (locked),
     .relocking         (relocking),
     .relocked          (relocked),
+    .fs_missing        (fs_missing),
+    .mfs_missing       (mfs_missing),
     .multiframe        (multiframe),
     .decision_near     (decision_near),
     .init_done         (init_done),

@@ -68,7 +68,8 @@ package pxc_pkg;
   localparam logic [11:0] ADDRESS_WORD_DATA6  = 12'h016;
   localparam logic [11:0] ADDRESS_WORD_DATA7  = 12'h017;
 
-  localparam logic [31:0] ID_VALUE = 32'h5058_0000 + 32'(MIDDLES);
+  localparam int          REVISION = 1;
+  localparam logic [31:0] ID_VALUE = 32'h5058_0000 + 32'(REVISION * 256) + 32'(MIDDLES);
 
   // --------------------------------------------------------------------------
   // Register bit positions
@@ -89,6 +90,8 @@ package pxc_pkg;
   localparam int ERROR_BAD_COMMAND   = 4;
   localparam int ERROR_WRITE_ACTIVE  = 5;
   localparam int ERROR_RELOCKED      = 8;
+  localparam int ERROR_FS_MISSING    = 9;
+  localparam int ERROR_MFS_MISSING   = 10;
 
   // ARGUMENT
   localparam int ARGUMENT_IN_LANE    = 0;

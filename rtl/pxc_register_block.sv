@@ -21,6 +21,8 @@ module pxc_register_block
   input  logic                       locked,
   input  logic                       relocking,
   input  logic                       relocked,
+  input  logic                       fs_missing,
+  input  logic                       mfs_missing,
   input  logic [MULTIFRAME_BITS-1:0] multiframe,
   input  logic                       decision_near,
 
@@ -155,7 +157,7 @@ module pxc_register_block
   logic [SLOT_BITS-1:0]   result_in_slot_reg;
   logic [MIDDLE_BITS-1:0] result_middle_reg;
   logic [MOVES_BITS-1:0]  result_moves_reg;
-  logic [8:0]             error_flags;
+  logic [10:0]            error_flags;
   logic                   command_running;
   logic                   lookup_active;
   logic                   redo;
@@ -226,6 +228,8 @@ module pxc_register_block
     if (select_error) begin
       register_value[ERROR_WRITE_ACTIVE:ERROR_REFUSED] = error_flags[5:0];
       register_value[ERROR_RELOCKED]                   = error_flags[8];
+      register_value[ERROR_FS_MISSING]                 = error_flags[9];
+      register_value[ERROR_MFS_MISSING]                = error_flags[10];
     end
     if (select_multiframe) begin
       register_value[MULTIFRAME_CURRENT +: MULTIFRAME_BITS] = multiframe;
@@ -352,8 +356,8 @@ module pxc_register_block
   // Error flags
   // --------------------------------------------------------------------------
 
-  logic [8:0] error_set;
-  logic [8:0] error_clear;
+  logic [10:0] error_set;
+  logic [10:0] error_clear;
 
   always_comb begin
     error_set                     = '0;
@@ -364,9 +368,11 @@ module pxc_register_block
     error_set[ERROR_BAD_COMMAND]  = command_write && !opcode_known;
     error_set[ERROR_WRITE_ACTIVE] = write_active;
     error_set[ERROR_RELOCKED]     = relocked;
+    error_set[ERROR_FS_MISSING]   = fs_missing;
+    error_set[ERROR_MFS_MISSING]  = mfs_missing;
   end
 
-  assign error_clear = (executing && select_error && field_write) ? field_data[8:0] : '0;
+  assign error_clear = (executing && select_error && field_write) ? field_data[10:0] : '0;
 
   // Set wins over a clear in the same cycle
   always_ff @(posedge clk) begin

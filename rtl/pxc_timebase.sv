@@ -27,6 +27,8 @@ module pxc_timebase
   output logic                       relocking,
   output logic                       relocked,
   output logic                       frame_relocked,
+  output logic                       fs_missing,
+  output logic                       mfs_missing,
 
   // Swap timing
   output logic                       decision_point,
@@ -116,6 +118,15 @@ module pxc_timebase
     end
   end
 
+  // Expected strobe places of the running count
+  // The lock word is not judged, and a pending candidate leaves the
+  // expected places where the count puts them until the relock.
+  logic frame_place;
+  logic multiframe_place;
+
+  assign frame_place      = locked && (slot_wrap || relock_now);
+  assign multiframe_place = frame_place && (period == LAST_PERIOD);
+
   // Multiframe strobe at a slot 0
   // Every slot 0 except a lock word counts the period up by one, so the
   // candidate compare needs only the incremented period.
@@ -152,6 +163,8 @@ module pxc_timebase
       candidate_period <= '0;
       relocked         <= 1'b0;
       frame_relocked   <= 1'b0;
+      fs_missing       <= 1'b0;
+      mfs_missing      <= 1'b0;
     end else begin
       slot            <= slot_next;
       period          <= period_next;
@@ -159,6 +172,8 @@ module pxc_timebase
       multiframe_next <= multiframe + 1'b1;
       relocked        <= relock_now || realign_now;
       frame_relocked  <= relock_now;
+      fs_missing      <= frame_place && !ing_fs;
+      mfs_missing     <= multiframe_place && !ing_mfs;
 
       if (frame_start) begin
         write_page <= !write_page;

@@ -113,8 +113,17 @@ module pxc_tb;
   endfunction
 
   task automatic finish_run();
+    logic [31:0] value;
     lanes.wait_cycles(2 * SLOTS + LATENCY);
     $display("FIGURE cycles %0d", now_cycle);
+
+    // Last look at the missing strobe flags
+    port.read(ADDR_ERROR, value);
+    if (lanes.irregular_words == 0 && missing_seen != 0) begin
+      fail($sformatf("FS_MISSING or MFS_MISSING set in %0d ERROR reads with regular strobes", missing_seen));
+    end
+    $display("missing strobes: FS_MISSING %0d and MFS_MISSING %0d words, %0d irregular words, %0d ERROR reads, %0d with a flag",
+             missing_counts[0], missing_counts[1], lanes.irregular_words, missing_reads, missing_seen);
     $display("register accesses %0d, egress frames checked %0d, idle egress cycles %0d",
              port.accesses, scoreboard.frames_checked, scoreboard.idle_cycles);
     $display("CONNECT chains %0d, CONNECT refusals %0d, swaps seen in the data %0d",

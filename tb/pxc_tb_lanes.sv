@@ -49,6 +49,7 @@ interface pxc_tb_lanes (input logic clk);
   bit     lock_open         = 1'b0;
   longint reset_fall_cycle  = 0;
   longint reset_rise_cycle  = 0;
+  int     irregular_words   = 0;
   int     relocks           = 0;
   int     mf_relocks        = 0;
   longint last_relock_cycle = -1;
@@ -110,6 +111,7 @@ interface pxc_tb_lanes (input logic clk);
       slot = 0;
       period = 0;
       multiframe = 0;
+      forget_missing();
       return;
     end
     if (in_reset) begin
@@ -187,6 +189,12 @@ interface pxc_tb_lanes (input logic clk);
         mf_candidate = 1'b0;
       end
     end
+
+    // Missing strobes, judged at the places that the count gives after any
+    // relock or realignment of this word
+    if (slot == 0 && !fs) record_missing(0, c);
+    if (slot == 0 && period == 0 && !mfs) record_missing(1, c);
+    if (fs != (slot == 0) || mfs != (slot == 0 && period == 0)) irregular_words++;
 
     // Frames
     if (slot == 0) open_new_frame(c, relock, dropped_here || mf_relock);

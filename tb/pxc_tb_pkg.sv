@@ -42,10 +42,11 @@ package pxc_tb_pkg;
   localparam logic [11:0] ADDR_WORD_SELECT = 12'h008;
   localparam logic [11:0] ADDR_WORD_DATA   = 12'h010;
 
-  localparam logic [31:0] ID_VALUE         = 32'h5058_0000 + MIDDLES;
+  localparam int          REVISION         = 1;
+  localparam logic [31:0] ID_VALUE         = 32'h5058_0000 | (REVISION << 8) | MIDDLES;
   localparam logic [31:0] ARGUMENT_MASK    = 32'h13FF_03FF;
   localparam logic [31:0] WORD_SELECT_MASK = 32'h0000_013F;
-  localparam logic [31:0] ERROR_MASK       = 32'h0000_013F;
+  localparam logic [31:0] ERROR_MASK       = 32'h0000_073F;
   localparam logic [31:0] STATUS_MASK      = 32'h0000_001F;
   localparam logic [31:0] RESULT_MASK      = 32'hFF1F_03FF;
 
@@ -62,6 +63,10 @@ package pxc_tb_pkg;
   localparam int ERR_BAD_COMMAND  = 4;
   localparam int ERR_WRITE_ACTIVE = 5;
   localparam int ERR_RELOCKED     = 8;
+  localparam int ERR_FS_MISSING   = 9;
+  localparam int ERR_MFS_MISSING  = 10;
+
+  localparam logic [31:0] STROBE_FLAGS = 32'h0000_0600;
 
   localparam logic [2:0] OP_CONNECT    = 3'd1;
   localparam logic [2:0] OP_DISCONNECT = 3'd2;
@@ -211,6 +216,89 @@ package pxc_tb_pkg;
     state = state ^ (state << 25);
     state = state ^ (state >> 27);
     return state * 64'h2545_F491_4F6C_DD1D;
+  endfunction
+
+  // ==========================================================================
+  // Missing strobe flags
+  // ==========================================================================
+
+  // Core cycles from a word at the pins to its flag
+  localparam int FLAG_LATENCY = 4;
+
+  // Words that the timebase model flags, per flag, since they were last
+  // known to be cleared. A word that meets a clear in its window may have
+  // been cleared or not, so it stays open until a read settles it.
+  longint missing_words  [2][$];
+  bit     missing_open   [2][$];
+  int     missing_counts [2] = '{0, 0};
+  int     missing_reads      = 0;
+  int     missing_seen       = 0;
+
+  function automatic int flag_bit(int flag);
+    return (flag == 0) ? ERR_FS_MISSING : ERR_MFS_MISSING;
+  endfunction
+
+  function automatic void record_missing(int flag, longint cycle);
+    missing_words[flag].push_back(cycle);
+    missing_open[flag].push_back(1'b0);
+    missing_counts[flag]++;
+  endfunction
+
+  function automatic void forget_missing();
+    for (int flag = 0; flag < 2; flag++) begin
+      missing_words[flag].delete();
+      missing_open[flag].delete();
+    end
+  endfunction
+
+  // Drops the words flagged before cycle, which are settled
+  function automatic void settle_missing(int flag, longint cycle);
+    while (missing_words[flag].size() > 0 && missing_words[flag][0] + FLAG_LATENCY < cycle) begin
+      void'(missing_words[flag].pop_front());
+      void'(missing_open[flag].pop_front());
+    end
+  endfunction
+
+  // Flags that an ERROR read requested at first and acknowledged at last
+  // must see, and flags that it may see
+  function automatic void missing_window(longint first, longint last, output logic [31:0] sure,
+                                         output logic [31:0] maybe);
+    sure  = '0;
+    maybe = '0;
+    for (int flag = 0; flag < 2; flag++) begin
+      foreach (missing_words[flag][k]) begin
+        if (missing_words[flag][k] + FLAG_LATENCY < first && !missing_open[flag][k]) sure[flag_bit(flag)] = 1'b1;
+        if (missing_words[flag][k] <= last) maybe[flag_bit(flag)] = 1'b1;
+      end
+    end
+  endfunction
+
+  function automatic void check_missing(logic [31:0] seen, longint first, longint last);
+    logic [31:0] sure;
+    logic [31:0] maybe;
+    missing_window(first, last, sure, maybe);
+    missing_reads++;
+    if ((seen & STROBE_FLAGS) != 32'h0) missing_seen++;
+    for (int flag = 0; flag < 2; flag++) begin
+      int b = flag_bit(flag);
+      if (seen[b] === 1'b1 && !maybe[b]) begin
+        fail($sformatf("ERROR bit %0d set with no missing strobe since it was cleared", b));
+      end else if (seen[b] !== 1'b1 && sure[b]) begin
+        fail($sformatf("ERROR bit %0d clear after a missing strobe at cycle %0d", b, missing_words[flag][0]));
+      end
+      if (seen[b] !== 1'b1) settle_missing(flag, first);
+    end
+  endfunction
+
+  // A write of ones to the flags, requested at first and acknowledged at last
+  function automatic void clear_missing(logic [31:0] written, longint first, longint last);
+    for (int flag = 0; flag < 2; flag++) begin
+      if (!written[flag_bit(flag)]) continue;
+      settle_missing(flag, first);
+      foreach (missing_words[flag][k]) begin
+        if (missing_words[flag][k] < last) missing_open[flag][k] = 1'b1;
+      end
+    end
   endfunction
 
   // ==========================================================================

@@ -89,6 +89,7 @@ interface pxc_tb_port (input logic mgmt_clk);
     bit ok;
     wait_ack(rdata, ok);
     reg_req = 1'b0;
+    if (ok) observe_errors(rdata);
     if (ok) wait_ack_low();
     accesses++;
   endtask
@@ -133,9 +134,18 @@ interface pxc_tb_port (input logic mgmt_clk);
     raise(write, address, data);
     wait_ack(rdata, ok);
     reg_req = 1'b0;
+    if (ok) observe_errors(rdata);
     if (ok) wait_ack_low();
     accesses++;
   endtask
+
+  // Every ERROR read is held against the timebase model's missing strobes,
+  // and every write of ones to them is passed on to it
+  function automatic void observe_errors(logic [31:0] rdata);
+    if (reg_addr != ADDR_ERROR) return;
+    if (reg_we) clear_missing(reg_wdata, request_cycle, ack_cycle);
+    else check_missing(rdata, request_cycle, ack_cycle);
+  endfunction
 
   // ==========================================================================
   // Registers
@@ -150,10 +160,12 @@ interface pxc_tb_port (input logic mgmt_clk);
     access(1'b0, address, 32'h0, data);
   endtask
 
+  // The missing strobe flags of ERROR are left to the timebase model
   task automatic check(input logic [11:0] address, input logic [31:0] expected, input string what);
     logic [31:0] data;
+    logic [31:0] mask = (address == ADDR_ERROR) ? ~STROBE_FLAGS : 32'hFFFF_FFFF;
     read(address, data);
-    expect_equal(what, data, expected);
+    expect_equal(what, data & mask, expected & mask);
   endtask
 
   task automatic status(output logic [31:0] value);
@@ -167,6 +179,13 @@ interface pxc_tb_port (input logic mgmt_clk);
   endtask
 
   task automatic expect_errors(input logic [31:0] expected, input string what);
+    logic [31:0] flags;
+    take_errors(flags);
+    expect_equal({what, ": ERROR"}, flags & ~STROBE_FLAGS, expected & ~STROBE_FLAGS);
+  endtask
+
+  // Every flag as given, the model's prediction aside
+  task automatic expect_all_errors(input logic [31:0] expected, input string what);
     logic [31:0] flags;
     take_errors(flags);
     expect_equal({what, ": ERROR"}, flags, expected);

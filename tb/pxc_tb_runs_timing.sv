@@ -1,5 +1,5 @@
 // ============================================================================
-// pxc_tb_runs_timing.sv : strobes run
+// pxc_tb_runs_timing.sv : strobes and missing strobe runs
 // ============================================================================
 
 `timescale 1ns/1ps
@@ -11,11 +11,12 @@ module pxc_tb_runs_timing;
 
   initial begin
     wait (pxc_tb.started);
-    if (run_name == "strobes") begin
-      pxc_tb.claim(600_000);
-      strobes();
-      pxc_tb.finish_run();
-    end
+    case (run_name)
+      "strobes":         begin pxc_tb.claim(600_000); strobes();         pxc_tb.finish_run(); end
+      "missing_strobes": begin pxc_tb.claim(200_000); missing_strobes(); pxc_tb.finish_run(); end
+      "missing_clear":   begin pxc_tb.claim(120_000); missing_clear();   pxc_tb.finish_run(); end
+      default: ;
+    endcase
   end
 
   // LOCKED, BUSY and RELOCKING
@@ -251,6 +252,310 @@ module pxc_tb_runs_timing;
       end
       check_multiframe("after in_mfs 256 periods after a dropped candidate");
       pxc_tb.port.expect_errors(32'h0, "in_mfs 256 periods after a dropped multiframe candidate");
+    end
+  endtask
+
+  // ==========================================================================
+  // missing_strobes
+  // ==========================================================================
+
+  localparam logic [31:0] FS_FLAG  = 32'h1 << ERR_FS_MISSING;
+  localparam logic [31:0] MFS_FLAG = 32'h1 << ERR_MFS_MISSING;
+  localparam logic [31:0] RELOCK   = 32'h1 << ERR_RELOCKED;
+
+  // Strobes move by shift cycles for good, from the next frame on
+  task automatic move_strobes(input int shift);
+    longint e = next_start();
+    pxc_tb.lanes.wait_until(e - SLOTS + 4);
+    pxc_tb.lanes.frame_phase = pxc_tb.lanes.floor_mod(pxc_tb.lanes.frame_phase + shift, SLOTS);
+    pxc_tb.lanes.wait_until(e + SLOTS + 3 * SLOTS);
+  endtask
+
+  task automatic expect_relocks(input int count, input string what);
+    if (pxc_tb.lanes.relocks != count) begin
+      fail($sformatf("bench: model made %0d frame relocks %s, not %0d", pxc_tb.lanes.relocks, what, count));
+    end
+  endtask
+
+  task automatic missing_strobes();
+    logic [31:0] value;
+    longint      e;
+    longint      start;
+    int          mf;
+
+    // Revision 1
+    pxc_tb.port.read(ADDR_ID, value);
+    expect_equal("ID", value, 32'h5058_0110);
+    expect_equal("ID revision", 32'(value[15:8]), 32'(REVISION));
+
+    // Unlocked: no strobes, in_fs alone, in_mfs alone
+    pxc_tb.lanes.wait_cycles(3 * SLOTS);
+    start = now_cycle + 20;
+    for (int k = 0; k < 6; k++) pxc_tb.lanes.force_strobes(start + 37 * k, 1'b1, 1'b0);
+    pxc_tb.lanes.force_strobes(start + 250, 1'b0, 1'b1);
+    pxc_tb.lanes.force_strobes(start + 314, 1'b0, 1'b1);
+    pxc_tb.lanes.wait_until(start + 6 * SLOTS);
+    pxc_tb.lanes.frame_phase = now_cycle % SLOTS;
+    pxc_tb.lanes.lock_cycle = -1;
+    pxc_tb.lanes.strobes_on = 1'b1;
+    pxc_tb.lanes.wait_cycles(5 * SLOTS);
+    check_status(32'h0, LOCK_BITS, "with the strobes missing while unlocked");
+    pxc_tb.port.expect_all_errors(32'h0, "strobes missing while unlocked");
+
+    // Lock, with the first expected frame strobe after it missing
+    pxc_tb.lock_soon();
+    e = pxc_tb.lanes.lock_cycle + SLOTS;
+    pxc_tb.lanes.force_strobes(e, 1'b0, 1'b0);
+    pxc_tb.lanes.wait_until(e + 2 * SLOTS);
+    pxc_tb.port.expect_all_errors(FS_FLAG, "first frame strobe after the lock missing");
+    pxc_tb.port.expect_all_errors(32'h0, "regular strobes after the lock");
+
+    // Frame strobe dropped once
+    e = next_start();
+    pxc_tb.lanes.force_strobes(e, 1'b0, 1'b0);
+    pxc_tb.lanes.wait_until(e + 3 * SLOTS);
+    pxc_tb.port.expect_all_errors(FS_FLAG, "frame strobe dropped once");
+    check_status(32'h1, LOCK_BITS, "after a dropped frame strobe");
+
+    // Frame strobe 10 cycles late once: flagged at its old place, and the
+    // candidate is dropped by the next regular strobe
+    e = next_start();
+    pxc_tb.lanes.force_strobes(e, 1'b0, 1'b0);
+    pxc_tb.lanes.force_strobes(e + 10, 1'b1, 1'b0);
+    pxc_tb.lanes.wait_until(e + 3 * SLOTS);
+    pxc_tb.port.expect_all_errors(FS_FLAG, "frame strobe late once");
+
+    // Frame strobe 10 cycles early once, with the old place kept
+    e = next_start();
+    pxc_tb.lanes.force_strobes(e - 10, 1'b1, 1'b0);
+    pxc_tb.lanes.wait_until(e + 3 * SLOTS);
+    pxc_tb.port.expect_all_errors(32'h0, "extra frame strobe with the old place kept");
+
+    // Relock pending through a missing candidate repeat and a missing old place
+    e = next_start();
+    pxc_tb.lanes.force_strobes(e, 1'b0, 1'b0);
+    pxc_tb.lanes.force_strobes(e + 10, 1'b1, 1'b0);
+    pxc_tb.lanes.force_strobes(e + SLOTS, 1'b0, 1'b0);
+    pxc_tb.lanes.force_strobes(e + SLOTS + 10, 1'b0, 1'b0);
+    pxc_tb.lanes.wait_until(e + 3 * SLOTS);
+    pxc_tb.port.expect_all_errors(FS_FLAG, "frame strobe candidate with no repeat");
+    expect_relocks(0, "before the strobes move");
+
+    // Strobes late by 20 and then early by 10 for good: relocks
+    move_strobes(20);
+    expect_relocks(1, "after strobes 20 cycles late");
+    pxc_tb.port.expect_all_errors(FS_FLAG | RELOCK, "strobes 20 cycles late");
+    move_strobes(-10);
+    expect_relocks(2, "after strobes 10 cycles early");
+    pxc_tb.port.expect_all_errors(FS_FLAG | RELOCK, "strobes 10 cycles early");
+    pxc_tb.lanes.wait_cycles(4 * SLOTS);
+    pxc_tb.port.expect_all_errors(32'h0, "regular strobes at the new place");
+    check_status(32'h1, LOCK_BITS, "after two relocks");
+
+    // No strobe for four periods: still locked
+    e = next_start();
+    pxc_tb.lanes.strobes_on = 1'b0;
+    pxc_tb.lanes.wait_until(e + 4 * SLOTS - 4);
+    pxc_tb.lanes.strobes_on = 1'b1;
+    pxc_tb.lanes.wait_until(e + 6 * SLOTS);
+    check_status(32'h1, LOCK_BITS, "after four periods with no strobe");
+    pxc_tb.port.expect_all_errors(FS_FLAG, "four periods with no strobe");
+    check_multiframe("after four periods with no strobe");
+
+    // Multiframe strobe dropped once
+    mf = pxc_tb.lanes.multiframe + 1;
+    e = pxc_tb.lanes.predict_cycle(mf, 0, 0);
+    pxc_tb.lanes.force_strobes(e, 1'b1, 1'b0);
+    pxc_tb.lanes.wait_until(e + 3 * SLOTS);
+    pxc_tb.port.expect_all_errors(MFS_FLAG, "multiframe strobe dropped once");
+    check_multiframe("after a dropped multiframe strobe");
+
+    // in_mfs without in_fs at period 0, then both missing there
+    e = pxc_tb.lanes.predict_cycle(mf + 1, 0, 0);
+    pxc_tb.lanes.force_strobes(e, 1'b0, 1'b1);
+    pxc_tb.lanes.wait_until(e + 3 * SLOTS);
+    pxc_tb.port.expect_all_errors(FS_FLAG, "in_mfs without in_fs at period 0");
+    e = pxc_tb.lanes.predict_cycle(mf + 2, 0, 0);
+    pxc_tb.lanes.force_strobes(e, 1'b0, 1'b0);
+    pxc_tb.lanes.wait_until(e + 3 * SLOTS);
+    pxc_tb.port.expect_all_errors(FS_FLAG | MFS_FLAG, "both strobes missing at period 0");
+    expect_equal("model multiframe after missing strobes", 32'(pxc_tb.lanes.multiframe), 32'(mf + 2));
+
+    // Multiframe candidate at period 200: the old period 0 stays the
+    // expected place until the count realigns
+    pxc_tb.lanes.force_strobes(pxc_tb.lanes.predict_cycle(mf + 2, 200, 0), 1'b1, 1'b1);
+    e = pxc_tb.lanes.predict_cycle(mf + 3, 0, 0);
+    pxc_tb.lanes.force_strobes(e, 1'b1, 1'b0);
+    pxc_tb.lanes.wait_until(e + 3 * SLOTS);
+    pxc_tb.port.expect_all_errors(MFS_FLAG, "multiframe strobe moved to period 200");
+    e = pxc_tb.lanes.predict_cycle(mf + 3, 200, 0);
+    pxc_tb.lanes.force_strobes(e, 1'b1, 1'b1);
+    pxc_tb.lanes.wait_until(e + 3 * SLOTS);
+    if (pxc_tb.lanes.mf_relocks != 1) fail("bench: model did not realign the multiframe");
+    pxc_tb.port.expect_all_errors(RELOCK, "multiframe realigned at period 200");
+
+    // The old period 0 passes with no strobe, and the new one has it
+    pxc_tb.lanes.wait_until(pxc_tb.lanes.predict_cycle(mf + 4, 60, 0));
+    pxc_tb.port.expect_all_errors(32'h0, "old period 0 after the realignment");
+    pxc_tb.lanes.wait_until(pxc_tb.lanes.predict_cycle(mf + 5, 2, 0));
+    pxc_tb.port.expect_all_errors(32'h0, "period 0 of the realigned count");
+    check_multiframe("after the multiframe realignment");
+
+    // Relock onto period 0: the relock word has no in_mfs
+    e = pxc_tb.lanes.predict_cycle(mf + 5, PERIODS - 2, 30);
+    pxc_tb.lanes.wait_until(e - 50);
+    pxc_tb.lanes.frame_phase = pxc_tb.lanes.floor_mod(e, SLOTS);
+    pxc_tb.lanes.wait_until(e + 3 * SLOTS);
+    expect_relocks(3, "onto period 0");
+    expect_equal("model multiframe after a relock onto period 0", 32'(pxc_tb.lanes.multiframe), 32'(mf + 6));
+    pxc_tb.port.expect_all_errors(FS_FLAG | MFS_FLAG | RELOCK, "relock onto period 0");
+    check_multiframe("after a relock onto period 0");
+
+    // Flags cleared by a core reset, and none while unlocked after it
+    e = next_start();
+    pxc_tb.lanes.force_strobes(e, 1'b0, 1'b0);
+    pxc_tb.lanes.wait_until(e + 2 * SLOTS);
+    pxc_tb.core_reset(20);
+    pxc_tb.lanes.wait_cycles(6 * SLOTS);
+    check_status(32'h0, LOCK_BITS, "after a core reset");
+    pxc_tb.port.expect_all_errors(32'h0, "strobes missing after a core reset");
+  endtask
+
+  // ==========================================================================
+  // missing_clear
+  // ==========================================================================
+
+  // Offset of the register requests on the core cycle count
+  int request_phase = 0;
+
+  // Slot 0 of the first frame from two ahead whose word cycle plus offset
+  // is on the request grid, away from period 0 and the period before it
+  function automatic longint grid_frame(int offset, output bit found);
+    int p = pxc_tb.lanes.period + 2;
+    longint e;
+    found = 1'b0;
+    for (int tries = 0; tries < 12; tries++) begin
+      e = pxc_tb.lanes.predict_cycle(pxc_tb.lanes.multiframe, p, 0);
+      if (pxc_tb.lanes.floor_mod(e + offset - request_phase, 10) == 0 && p % PERIODS > 1) begin
+        found = 1'b1;
+        return e;
+      end
+      p++;
+    end
+    return e;
+  endfunction
+
+  // Raises a request of ERROR exactly at cycle
+  task automatic error_access_at(input longint cycle, input bit write, input logic [31:0] data,
+                                 output logic [31:0] value);
+    pxc_tb.align_request(cycle);
+    if (write) pxc_tb.port.write(ADDR_ERROR, data);
+    else pxc_tb.port.read(ADDR_ERROR, value);
+    if (pxc_tb.port.request_cycle != cycle) begin
+      fail($sformatf("bench: ERROR access requested at cycle %0d, not %0d", pxc_tb.port.request_cycle, cycle));
+    end
+  endtask
+
+  // An ERROR read requested offset cycles after a word with in_fs missing
+  task automatic read_trial(input int offset, output bit seen);
+    logic [31:0] value;
+    bit          found;
+    longint      e = grid_frame(offset, found);
+    pxc_tb.lanes.force_strobes(e, 1'b0, 1'b0);
+    error_access_at(e + offset, 1'b0, 32'h0, value);
+    seen = value[ERR_FS_MISSING];
+    pxc_tb.lanes.wait_until(e + 2 * SLOTS);
+    pxc_tb.port.expect_all_errors(FS_FLAG, $sformatf("read %0d cycles from a missing in_fs", offset));
+  endtask
+
+  // A clear of FS_MISSING requested offset cycles after a word with in_fs
+  // missing, with the flag already set by the frame before
+  task automatic clear_trial(input int offset, output bit kept);
+    logic [31:0] value;
+    bit          found;
+    longint      e = grid_frame(offset, found);
+    pxc_tb.lanes.force_strobes(e - SLOTS, 1'b0, 1'b0);
+    pxc_tb.lanes.force_strobes(e, 1'b0, 1'b0);
+    error_access_at(e + offset, 1'b1, FS_FLAG, value);
+    pxc_tb.lanes.wait_until(e + 2 * SLOTS);
+    pxc_tb.port.take_errors(value);
+    kept = value[ERR_FS_MISSING];
+    expect_equal($sformatf("ERROR after a clear %0d cycles from a missing in_fs", offset), value & ~FS_FLAG, 32'h0);
+  endtask
+
+  // Offsets swept on each side of the word
+  localparam int SWEEP_FIRST = -12;
+  localparam int SWEEP_LAST  = 8;
+
+  task automatic missing_clear();
+    logic [31:0] value;
+    longint      e;
+    int          mf;
+    bit          found;
+    bit          seen [SWEEP_FIRST:SWEEP_LAST];
+    bit          kept [SWEEP_FIRST:SWEEP_LAST];
+    int          first_seen = SWEEP_LAST + 1;
+    int          last_kept  = SWEEP_FIRST - 1;
+
+    pxc_tb.lock_soon();
+    request_phase = int'(pxc_tb.port.request_cycle % 10);
+
+    // Both flags from one word, cleared one at a time
+    mf = pxc_tb.lanes.multiframe + 1;
+    e = pxc_tb.lanes.predict_cycle(mf, 0, 0);
+    pxc_tb.lanes.force_strobes(e, 1'b0, 1'b0);
+    pxc_tb.lanes.wait_until(e + 2 * SLOTS);
+    pxc_tb.port.read(ADDR_ERROR, value);
+    expect_equal("ERROR with both strobes missing", value, FS_FLAG | MFS_FLAG);
+    pxc_tb.port.write(ADDR_ERROR, ~STROBE_FLAGS);
+    pxc_tb.port.read(ADDR_ERROR, value);
+    expect_equal("ERROR after writing ones to the other bits", value, FS_FLAG | MFS_FLAG);
+    pxc_tb.port.write(ADDR_ERROR, FS_FLAG);
+    pxc_tb.port.read(ADDR_ERROR, value);
+    expect_equal("ERROR after clearing FS_MISSING", value, MFS_FLAG);
+    pxc_tb.port.write(ADDR_ERROR, MFS_FLAG);
+    pxc_tb.port.read(ADDR_ERROR, value);
+    expect_equal("ERROR after clearing MFS_MISSING", value, 32'h0);
+
+    // Reads and clears on every offset of one parity, then on the other
+    // after a relock by one cycle
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int offset = SWEEP_FIRST; offset <= SWEEP_LAST; offset++) begin
+        void'(grid_frame(offset, found));
+        if (!found) continue;
+        read_trial(offset, seen[offset]);
+        clear_trial(offset, kept[offset]);
+      end
+      if (pass == 0) begin
+        move_strobes(1);
+        pxc_tb.port.expect_all_errors(FS_FLAG | RELOCK, "strobes one cycle late");
+      end
+    end
+
+    // Reads see the flag from some offset on, and clears lose to the event
+    // up to some offset, each changing once
+    for (int offset = SWEEP_FIRST; offset <= SWEEP_LAST; offset++) begin
+      if (seen[offset] && first_seen > SWEEP_LAST) first_seen = offset;
+      if (!seen[offset] && first_seen <= SWEEP_LAST) fail($sformatf("ERROR read %0d cycles after a missing in_fs missed it, after earlier reads saw it", offset));
+      if (kept[offset]) begin
+        if (last_kept != offset - 1) fail($sformatf("FS_MISSING kept by a clear %0d cycles after its word, and lost by an earlier one", offset));
+        last_kept = offset;
+      end
+    end
+    note($sformatf("ERROR reads see FS_MISSING when requested from %0d cycles after the word", first_seen));
+    note($sformatf("clears keep FS_MISSING when requested up to %0d cycles after the word", last_kept));
+    if (first_seen > FLAG_LATENCY + 1) fail($sformatf("ERROR reads first see FS_MISSING %0d cycles after the word", first_seen));
+    if (first_seen < SWEEP_FIRST + 1 || last_kept < SWEEP_FIRST || last_kept >= SWEEP_LAST) begin
+      fail("bench: the sweep did not reach both outcomes of the reads and clears");
+    end
+
+    // The core takes a read and a write the same number of cycles after the
+    // request. A read sees the flag one cycle after it is set, and a clear
+    // that meets the event leaves it set, so the last clear that keeps the
+    // flag is requested exactly one cycle before the first read that sees it.
+    if (last_kept != first_seen - 1) begin
+      fail($sformatf("clears keep FS_MISSING up to offset %0d and reads see it from offset %0d, not one offset apart",
+                     last_kept, first_seen));
     end
   endtask
 
