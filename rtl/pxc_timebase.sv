@@ -212,12 +212,16 @@ module pxc_timebase
 
   // The counter numbers the word that was at the pins two cycles earlier, so
   // slot 54 of period 255 here is LEAD cycles before slot 0 of period 0
-  // reaches the pins.
-  assign decision_point = locked && (period == LAST_PERIOD) && (slot == SLOT_BITS'(DECISION_SLOT));
+  // reaches the pins. Both decodes act for the word in ING, which a relock
+  // numbers slot 0 of the next period, so neither holds in a relock cycle:
+  // a relock word at running slot 55 or earlier skips the decision point.
+  assign decision_point = locked && !relock_now && (period == LAST_PERIOD) &&
+                          (slot == SLOT_BITS'(DECISION_SLOT));
 
   // One cycle earlier than the decision point, because a COMMIT checked
   // against this flag reaches the swap logic one cycle after the check.
-  assign decision_near = locked && (period == LAST_PERIOD) && (slot >= SLOT_BITS'(DECISION_SLOT - 1));
+  assign decision_near = locked && !relock_now && (period == LAST_PERIOD) &&
+                         (slot >= SLOT_BITS'(DECISION_SLOT - 1));
 
   // --------------------------------------------------------------------------
   // Switched frames
