@@ -81,7 +81,9 @@ idle (every word zero, ``out_fs`` and ``out_mfs`` low) unless its ingress frame
 was switched, which requires all of the following for that ingress frame:
 
 * the timebase was locked at the first word of the frame and no relock was
-  pending during any word of the frame (section 2),
+  pending during any word of the frame (section 2, and a candidate that the
+  frame's first word drops at its old expected place is not pending at that
+  word),
 * the frame is not the first one that starts at a lock or relock,
 * the page initialization after a core reset had ended before the frame began
   (slot 0 of the frame at the pins at least 71 cycles after ``rst_n`` rises,
@@ -113,8 +115,10 @@ word with slot 0 and period 0.
 2.1 Lock
 --------
 
-After a core reset the timebase is unlocked. It locks at the first word with
-both ``in_fs`` and ``in_mfs`` high. That word is numbered slot 0, period 0,
+After a core reset the timebase is unlocked. It sees the strobes from the
+word that the third ``clk`` edge after the first edge that samples ``rst_n``
+high takes in, or two edges sooner with ``scan_mode`` high. It locks at the
+first word with both ``in_fs`` and ``in_mfs`` high. That word is numbered slot 0, period 0,
 multiframe 0. While unlocked, ``in_fs`` alone is ignored.
 
 2.2 Relock
@@ -184,9 +188,6 @@ both strobes low sets both. The expected places follow the count as below.
   ``FS_MISSING`` only. ``in_mfs`` at a word other than slot 0 is ignored, as
   in revision 0.
 
-A flag is set at most four core cycles after its word is at the pins, so a
-read of ``ERROR`` that follows the word by more than that sees it.
-
 3. Register port
 ================
 
@@ -201,9 +202,10 @@ lowers ``reg_ack`` after ``reg_req`` is low. ``reg_rdata`` is valid from the fir
 for a write. The requester must not raise ``reg_req`` again while ``reg_ack`` is
 high.
 
-An access takes about eight ``mgmt_clk`` cycles from ``reg_req`` to ``reg_ack``
-(two synchronizer stages each way and a few core cycles), plus up to about
-70 core cycles for a read of an active page word (section 5.3). There is no
+An access takes at most eight ``mgmt_clk`` cycles from ``reg_req`` to ``reg_ack``,
+and four to six as a rule (two synchronizer stages each way and a few core
+cycles), plus up to 70 core cycles for a read of an active page word
+(section 5.2). There is no
 fixed upper bound while the core is in reset or initializing.
 
 3.2 Register map
@@ -217,7 +219,8 @@ writes. The registers are listed in the table below.
 Address  Name              Access  Content
 =======  ================  ======  =====================================================
 0x000    ``ID``            RO      bits 31:16 0x5058, bits 15:8 revision, bits 7:0 the
-                                   number of middle memories (16); 0x5058_0110
+                                   number of middle memories; 0x5058_0110 with 16
+                                   middles, 0x5058_0111 with 17
 0x001    ``STATUS``        RO      bit 0 ``LOCKED``, bit 1 ``BUSY``, bit 2 ``PENDING``,
                                    bit 3 ``ACTIVE`` (0: page A active, 1: page B),
                                    bit 4 ``RELOCKING``
@@ -240,6 +243,11 @@ Address  Name              Access  Content
 runs in the engine, ``PENDING`` from the acceptance of a ``COMMIT`` until the
 last copy write after the swap (section 4.3), and ``RELOCKING`` while a frame
 relock is pending. ``ACTIVE`` changes at the swap decision, and is 0 after a core reset.
+
+A read takes the value of the register in one core cycle between the rise of
+``reg_req`` and the rise of ``reg_ack``. ``LOCKED``, ``RELOCKING`` and ``MULTIFRAME``
+bits 15:0 then describe the word that was at the ingress pins two cycles
+before.
 
 ``MULTIFRAME`` bits 15:0 give the multiframe count of the word one station
 after the ingress register. It is zero while unlocked. Bits 31:16 give the multiframe
@@ -270,6 +278,11 @@ Bit  Flag               Set when
 10   ``MFS_MISSING``    a word at the expected place of a multiframe strobe
                         has ``in_mfs`` low (section 2.3, revision 1 on)
 ===  =================  ======================================================
+
+``RELOCKED``, ``FS_MISSING`` and ``MFS_MISSING`` are set at most four core
+cycles after their word is at the pins, so a read of ``ERROR`` that follows
+the word by more than that sees them. ``INPUT_USED`` and ``OUTPUT_USED`` are set
+no later than the cycle in which ``BUSY`` falls.
 
 Bits 6, 7 and 11 to 31 are reserved. In revision 0, bits 9 and 10 are
 reserved too, and ``ID`` reads 0x5058_0010.
@@ -317,8 +330,8 @@ Opcode  Command         Arguments                           Action
 
 ``CONNECT`` fails with ``OUTPUT_USED`` when the egress (lane, slot) already has a
 connection in the standby page, and otherwise with ``INPUT_USED`` when the
-ingress (lane, slot) already feeds one. A failed ``CONNECT`` changes nothing and
-clears ``RESULT.VALID``. Otherwise it always succeeds: the standby page is
+ingress (lane, slot) already feeds one. A failed ``CONNECT`` changes nothing else
+and writes ``RESULT`` zero. Otherwise it always succeeds: the standby page is
 rearranged so that every connection it held is still present, each to the
 same egress (lane, slot), and the new one is added. ``RESULT`` then gives
 ``VALID`` = 1, the in lane and in slot of the command, the middle memory
@@ -340,7 +353,9 @@ middle memory of the connection and zero moves, or ``VALID`` = 0 and zero fields
 when there is none. A ``LOOKUP`` of the active page takes up to about 140 core cycles, because
 active words are read as the data path reads them. When a swap decision falls
 inside it, the lookup is made again, so ``RESULT`` always comes from the page
-that is active when the command ends.
+that is active when the command ends. A ``LOOKUP`` of the active page that is
+made again takes up to about 280 core cycles. ``DISCONNECT`` and a ``LOOKUP`` of
+the standby page take at most about 20.
 
 4.3 COMMIT and the swap
 -----------------------
@@ -353,8 +368,10 @@ before slot 0 of period 0 of the multiframe reaches the ingress pins.
 * ``COMMIT`` with ``AT`` = 1 and multiframe X swaps at the decision point of
   multiframe X. It fails with ``PAST`` if X minus the current multiframe
   count, modulo 65,536, is 0 or at least 32,768, or if the decision point of
-  X has passed when it is accepted. A ``COMMIT`` accepted in the decision cycle
-  itself is too late for that decision.
+  X has passed when it is issued. A ``COMMIT`` issued in the decision cycle
+  itself is too late for that decision. While the timebase is unlocked, the
+  current multiframe count is 0. A ``COMMIT`` that fails with ``PAST`` changes
+  nothing else, and ``PENDING`` stays low.
 
 The first decision point after a lock is that of multiframe 1.
 
@@ -364,11 +381,16 @@ are switched by the new page. During the following period both pages are in
 use by the data path, and during the period after that the new standby page
 is overwritten, word by word, with the new active page. ``PENDING`` falls after
 the last word of that copy is written, 137 core cycles after the decision.
-If the timebase relocks during the copy, the copy starts again at the next
-word 0, and ``PENDING`` stays high until all 64 words have been copied in one
-unbroken period. If a relock skips the decision point of a ``COMMIT`` with
-``AT``, the swap takes place at the next decision point, and ``MULTIFRAME``
-gives that multiframe. While ``PENDING`` is high, the standby page is closed to
+A relock word that reaches the pins between the decision point and slot 58
+of the copy period makes the copy again in a later period, so ``PENDING``
+falls at most 193 core cycles after that word, and the standby page then
+equals the active page. A later relock word changes nothing.
+
+A relock word that the running count numbers slot 55 or earlier of period
+255 skips the decision point, and one at slot 56 or later comes after it.
+If a relock skips the decision point of a ``COMMIT`` with ``AT``, the swap
+takes place at the next decision point, and ``MULTIFRAME`` gives that
+multiframe. While ``PENDING`` is high, the standby page is closed to
 commands and raw accesses. ``MULTIFRAME`` bits 31:16 give the multiframe of the
 swap as soon as it is decided.
 
@@ -395,6 +417,11 @@ Field              Bits        Meaning
                    160+5j      16 to 31 mean idle
 (reserved)         255:240     read as written, no effect
 =================  ==========  =============================================
+
+With 17 middle memories the word holds ``in_sel[0]`` to ``in_sel[16]`` (bits
+67:0), ``rd_addr[0]`` to ``rd_addr[16]`` (bits 169:68) and ``out_sel[0]`` to
+``out_sel[15]`` (bits 249:170). ``out_sel`` codes 17 to 31 mean idle, and bits
+255:250 are reserved.
 
 A connection (lane a, slot s) to (lane b, slot t) on middle m is held as
 ``in_sel[m]`` = a in word s, and ``rd_addr[m]`` = s and ``out_sel[b]`` = m in word t. A
@@ -428,13 +455,14 @@ input steps and takes middle 0 where no middle is free. ``RESULT`` then gives
 =========
 
 Each clock domain has its own reset input, asserted asynchronously and
-released synchronously inside the block.
+released synchronously inside the block. A reset held low across one edge
+of its clock resets its domain.
 
 6.1 Core reset
 --------------
 
 ``rst_n`` low resets the core domain alone. The egress is idle from the
-eighth core cycle after ``rst_n`` falls. The timebase unlocks, a running
+sixth ``clk`` edge after ``rst_n`` falls. The timebase unlocks, a running
 command stops, a pending swap is dropped, every egress frame is idle, and
 ``ERROR``, ``ARGUMENT``, ``WORD_SELECT`` and ``RESULT`` clear. After ``rst_n`` rises the
 core writes both pages with no connection (64 cycles) before it accepts a
@@ -455,8 +483,9 @@ switched after ``rst_n`` rises starts two cycles earlier than in section 1.3.
 --------------------
 
 ``mgmt_rst_n`` low resets the management side alone. The requester should
-lower ``reg_req`` while ``mgmt_rst_n`` is low. ``reg_ack`` falls and
-``reg_req`` is ignored until the reset has been released and synchronized.
+lower ``reg_req`` while ``mgmt_rst_n`` is low. ``reg_ack`` is low from the third
+``mgmt_clk`` edge after ``mgmt_rst_n`` falls, and ``reg_req`` is ignored until the
+reset has been released and synchronized.
 Traffic, the pages, the registers and a running command are untouched. An
 access that the core had already started is completed in the core, with no
 acknowledge, and the first access after the reset is executed as a new

@@ -80,8 +80,9 @@ connection memory ahead of the word, and every field station, the page bit,
 the swap and the egress strobes are fixed delays of this counter.
 
 The lock and relock counts are specified in the Interface Specification,
-section 2. The counter free-runs from the end of a core reset, so the active
-page is read in every cycle whether or not the timebase is locked. A lock or
+section 2. The slot and period counts free-run from the end of a core
+reset, so the active page is read in every cycle whether or not the
+timebase is locked. The multiframe count stays at 0 until the lock. A lock or
 relock loads the counter. Each frame carries a switched flag from the ING
 station to the egress, so that an egress frame is idle when its ingress frame
 had no valid timing (Interface Specification, section 1.3).
