@@ -19,7 +19,7 @@ export QT_QPA_PLATFORM = offscreen
 SETTINGS := flow/settings.tcl
 SDC      := constraints/pendant_xc.sdc
 
-.PHONY: ci model-test four-state four-state-bad scan-shift scan-shift-bad all synth floorplan pdn global_place scan place ir ci-flow check-floorplan \
+.PHONY: ci model-test four-state four-state-bad four-state-compile-bad scan-shift scan-shift-bad all synth floorplan pdn global_place scan place ir ci-flow check-floorplan \
         check-floorplan-bad clean-flow FORCE
 .DELETE_ON_ERROR:
 
@@ -170,12 +170,21 @@ check-floorplan-bad: $(FLOW_DIR)/floorplan.odb $(FLOW_DIR)/scan.odb
 STDCELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 FOUR_STATE_DIR := build/four_state
 
-$(FOUR_STATE_DIR)/four_state.vvp: $(RTL_FILES) macros/fakeregfile_128x64.sv macros/fakeram7_64x256.sv tests/four_state/pxc_four_state_tb.sv
-	@mkdir -p $(FOUR_STATE_DIR)
-	iverilog -g2012 -o $@ -s pxc_four_state_tb -Irtl $(RTL_FILES) macros/fakeregfile_128x64.sv macros/fakeram7_64x256.sv \
-	  -l $(STDCELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v -l $(STDCELL_MODELS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
-	  tests/four_state/pxc_four_state_tb.sv 2>&1 | grep -v "sorry:" || true
-	@test -f $@
+# iverilog leaves an older output in place when it fails, so the output
+# is removed first and the compiler's own status decides. Its notes on
+# constructs it simulates coarsely ("sorry:") are dropped from the log.
+FOUR_STATE_SOURCES := $(RTL_FILES) macros/fakeregfile_128x64.sv macros/fakeram7_64x256.sv
+
+define compile_four_state
+mkdir -p $(dir $(1)) && rm -f $(1) && \
+	{ iverilog -g2012 -o $(1) -s pxc_four_state_tb -Irtl $(FOUR_STATE_SOURCES) $(2) \
+	    -l $(STDCELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v -l $(STDCELL_MODELS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+	    tests/four_state/pxc_four_state_tb.sv > $(1).log 2>&1; status=$$?; \
+	  grep -v "sorry:" $(1).log; [ $$status -eq 0 ] && [ -f $(1) ]; }
+endef
+
+$(FOUR_STATE_DIR)/four_state.vvp: $(FOUR_STATE_SOURCES) tests/four_state/pxc_four_state_tb.sv
+	@$(call compile_four_state,$@,)
 
 four-state: $(FOUR_STATE_DIR)/four_state.vvp
 	vvp -n $< | tee $(FOUR_STATE_DIR)/four_state.log
@@ -186,6 +195,23 @@ four-state-bad: $(FOUR_STATE_DIR)/four_state.vvp
 	@if grep -q "^FOUR-STATE FAIL" $(FOUR_STATE_DIR)/four_state_bad.log; then \
 	  echo "four-state check failed without reset, as it must"; \
 	else echo "four-state check passed without reset"; exit 1; fi
+
+# A good output left in place and a source with a syntax error must fail
+# the compile and leave no output behind.
+STALE_FOUR_STATE := $(FOUR_STATE_DIR)/stale/four_state.vvp
+
+four-state-compile-bad: $(FOUR_STATE_DIR)/four_state.vvp
+	@mkdir -p $(dir $(STALE_FOUR_STATE))
+	@cp $< $(STALE_FOUR_STATE)
+	@if $(call compile_four_state,$(STALE_FOUR_STATE),tests/cases/four_state_bad/syntax_error.sv) \
+	    > $(FOUR_STATE_DIR)/stale/compile.out; then \
+	  echo "four-state compile passed a source with a syntax error"; exit 1; \
+	elif [ -e $(STALE_FOUR_STATE) ]; then \
+	  echo "four-state compile left the old output in place"; exit 1; \
+	else \
+	  grep -m 1 "syntax error" $(STALE_FOUR_STATE).log; \
+	  echo "four-state compile failed on the syntax error and left no output, as it must"; \
+	fi
 
 # Scan shift simulation in Icarus of the netlist written from SCAN_DB: every
 # chain of the chain report returns its pattern after exactly its length.
