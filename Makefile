@@ -119,12 +119,10 @@ SIGNOFF_CONFIG := signoff/pendant_xc.toml
 
 # CI runs the sign-off groups that need only the sources, coverage from
 # RTL freeze on, the flow with its own checks, and sign-off's early run on
-# the stitched placement. The ECO's patched sources get the same function
-# groups and the four-state simulation.
-ci: model-test four-state four-state-bad ci-flow check-floorplan-bad scan-shift scan-shift-bad \
-    eco-four-state eco-four-state-bad
+# the stitched placement.
+ci: model-test four-state four-state-bad four-state-compile-bad ci-flow check-floorplan-bad \
+    scan-shift scan-shift-bad
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/signoff/ci_function
-	signoff run $(ECO_CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/signoff/ci_eco_function
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/scan.odb -j $(THREADS) --out build/signoff/ci_early
 	signoff run $(SIGNOFF_CONFIG) -D stage=scan --only size,structure,crossings -j $(THREADS) --out build/signoff/ci_logic
 
@@ -315,7 +313,7 @@ check-route: $(FLOW_DIR)/floorplan.odb $(FLOW_DIR)/route.odb
 # Hand-off views
 # ==========================================================================
 
-# The abstract and one timing model a corner, each corner in a session of
+# The abstract, one timing model a corner and mode, each in a session of
 # its own, one stand-alone SDC a mode, and the GDS, netlist and SPEF of the
 # final layout.
 HANDOFF_DIR    := build/handoff
@@ -328,12 +326,12 @@ $(FLOW_DIR)/final.rpt: $(FLOW_DIR)/final.gds ;
 
 $(HANDOFF_DIR)/pendant_xc.lef: $(FLOW_DIR)/final.gds flow/views.tcl
 	@mkdir -p $(HANDOFF_DIR)
-	@for corner in SS TT FF; do \
-	  echo "== views $$corner"; \
-	  VIEW_DIR=$(HANDOFF_DIR) VIEW_CORNER=$$corner \
-	    $(OPENROAD) -no_init -exit flow/views.tcl > $(HANDOFF_DIR)/views_$$corner.log 2>&1 \
-	    || { tail -20 $(HANDOFF_DIR)/views_$$corner.log; exit 1; }; \
-	done
+	@for corner in SS TT FF; do for mode in func shift; do \
+	  echo "== views $$corner $$mode"; \
+	  VIEW_DIR=$(HANDOFF_DIR) VIEW_CORNER=$$corner VIEW_MODE=$$mode \
+	    $(OPENROAD) -no_init -exit flow/views.tcl > $(HANDOFF_DIR)/views_$${corner}_$$mode.log 2>&1 \
+	    || { tail -20 $(HANDOFF_DIR)/views_$${corner}_$$mode.log; exit 1; }; \
+	done; done
 
 # Each SDC is written from the working one as sign-off reads it, with the
 # test pins held, and the slack of the final layout under it is kept
@@ -355,6 +353,7 @@ handoff: $(HANDOFF_DIR)/pendant_xc.lef $(HANDOFF_SDCS) $(HANDOFF_COPIES)
 # The text views are committed under views/, and the sign-off check
 # rebuilt compares them with the built ones.
 VIEW_FILES := pendant_xc.lef pendant_xc_ss.lib pendant_xc_tt.lib pendant_xc_ff.lib \
+              pendant_xc_shift_ss.lib pendant_xc_shift_tt.lib pendant_xc_shift_ff.lib \
               pendant_xc_func.sdc pendant_xc_shift.sdc
 
 views: handoff
@@ -493,24 +492,13 @@ OWN_CHECKS := check-final check-vt check-vt-bad check-clocks check-clocks-bad fo
               bus-plan bus-plan-bad bus-plan-station-bad handoff-sdc-check handoff-sdc-check-bad \
               latency-final latency-final-bad
 
-.PHONY: signoff base-signoff scan-shift-final
+.PHONY: signoff scan-shift-final
 
 scan-shift-final: $(FLOW_DIR)/final.gds
 	$(MAKE) --no-print-directory scan-shift SCAN_DB=$(FLOW_DIR)/final.odb SCAN_SHIFT_DIR=$(SCAN_SHIFT_DIR)/final
 
-# Release 1.0 and its ECO, each signed off with its own checks, one after
-# the other. The ECO's detailed route (27 GB) beside the 1.0 sign-off
-# (the sign-off command and the own checks) ran out of the machine's
-# 47 GB in run 0015, so the ECO layout is built only after release 1.0 is
-# signed off. Both sign-offs run even when the first fails.
-signoff: $(FLOW_DIR)/synth.v $(FLOW_DIR)/final.gds
-	@status=0; \
-	$(MAKE) --no-print-directory base-signoff || status=1; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
-	exit $$status
-
 # The sign-off command runs beside the own checks and prints at the end.
-base-signoff: $(FLOW_DIR)/final.gds handoff
+signoff: $(FLOW_DIR)/synth.v $(FLOW_DIR)/final.gds handoff
 	@mkdir -p build/signoff
 	@{ signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/pendant_xc \
 	     > build/signoff/pendant_xc.log 2>&1; echo $$? > build/signoff/pendant_xc.status; } & \
@@ -586,319 +574,6 @@ check-final: $(FLOORPLAN_DB) $(FINAL_DB) $(FINAL_LEF)
 	$(OPENROAD) -python -exit scripts/check_floorplan.py \
 	  --floorplan $(FLOORPLAN_DB) --placed $(FINAL_DB) --def $(FINAL_DEF) --lef $(FINAL_LEF) \
 	  --settings $(SETTINGS)
-
-# ==========================================================================
-# Release 1.1 ECO
-# ==========================================================================
-
-# The 1.0 sources and stages stay as they are. The patches under eco/ are
-# applied to a copy of the sources, the patched RTL is synthesized with
-# the 1.0 script, and the changed cones are patched into the 1.0 final
-# database, which keeps every other cell in its place and its wires.
-ECO_DIR      := build/eco
-ECO_SRC      := $(ECO_DIR)/src
-ECO_FLOW_DIR := $(ECO_DIR)/flow
-ECO_HANDOFF  := $(ECO_DIR)/handoff
-ECO_DESIGN   := $(ECO_DIR)/design.json
-ECO_PATCHES  := eco/rtl.patch eco/tb.patch eco/four_state.patch
-ECO_SOURCES  := $(DESIGN_JSON) $(shell find rtl tb tests model macros -type f -not -path '*/__pycache__/*' | sort)
-ECO_CONFIG   := signoff/pendant_xc_eco.toml
-LIB_DIR      := $(FLOW_HOME)/platforms/asap7/lib/NLDM
-ECO_LIBS      = $(foreach group,AO INVBUF OA SIMPLE,$(foreach flavor,LVT RVT,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(flavor)_SS_nldm_*.lib.gz)))
-ECO_RTL       = $$(python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
-
-.PHONY: eco-source eco-synth eco-patch eco-netlist eco-route eco-final eco-handoff eco-views eco-picture eco-signoff
-
-eco-source: $(ECO_DESIGN)
-eco-synth: $(ECO_FLOW_DIR)/synth.v
-eco-patch: $(ECO_FLOW_DIR)/patch.json
-eco-netlist: $(ECO_FLOW_DIR)/eco_netlist.odb
-eco-route: $(ECO_FLOW_DIR)/eco_route.odb
-eco-final: $(ECO_FLOW_DIR)/final.gds
-
-# Each ECO stage runs one script of flow/ on the ECO's folder.
-define run_eco_stage
-	@echo "== $(1)"
-	@start=$$(date +%s); \
-	FLOW_DIR=$(ECO_FLOW_DIR) $(2) $(OPENROAD) -no_init -exit flow/$(1).tcl > $(ECO_FLOW_DIR)/$(1).log 2>&1 \
-	  || { tail -20 $(ECO_FLOW_DIR)/$(1).log; exit 1; }; \
-	echo "$(1) $$(( $$(date +%s) - start )) s" | tee $(ECO_FLOW_DIR)/$(1).time
-endef
-
-define eco_stamp
-	@mkdir -p $(ECO_FLOW_DIR)
-	@sha256sum $(1) > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
-endef
-
-# Patched sources
-$(ECO_DIR)/source.stamp: $(ECO_PATCHES) $(ECO_SOURCES) scripts/eco/source.sh FORCE
-	$(call eco_stamp,$(filter-out FORCE,$^))
-
-$(ECO_DESIGN): $(ECO_DIR)/source.stamp
-	scripts/eco/source.sh $(ECO_SRC) $(ECO_PATCHES)
-
-# Synthesis of the patched RTL with the 1.0 script
-# Only the RTL and its patch count here, so that a bench change alone
-# leaves the layout as it is.
-$(ECO_FLOW_DIR)/synth.stamp: eco/rtl.patch $(RTL_FILES) flow/synth.tcl $(SETTINGS) FORCE
-	$(call eco_stamp,$(filter-out FORCE,$^))
-
-$(ECO_FLOW_DIR)/synth.v: $(ECO_FLOW_DIR)/synth.stamp $(ECO_DESIGN)
-	@echo "== eco synth"
-	@start=$$(date +%s); \
-	FLOW_DIR=$(ECO_FLOW_DIR) RTL_FILES="$(ECO_RTL)" \
-	  $(YOSYS) -q -l $(ECO_FLOW_DIR)/synth.log -c flow/synth.tcl > /dev/null \
-	  || { tail -20 $(ECO_FLOW_DIR)/synth.log; exit 1; }; \
-	echo "synth $$(( $$(date +%s) - start )) s" | tee $(ECO_FLOW_DIR)/synth.time
-
-# Endpoints whose logic differs between the 1.0 and the patched netlist,
-# and the cones of the new netlist behind them
-$(ECO_FLOW_DIR)/patch.stamp: $(FLOW_DIR)/synth.v $(ECO_FLOW_DIR)/synth.v scripts/eco/netlist_json.tcl scripts/eco/cones.py FORCE
-	$(call eco_stamp,$(filter-out FORCE,$^))
-
-$(ECO_FLOW_DIR)/patch.json: $(ECO_FLOW_DIR)/patch.stamp
-	@echo "== eco patch"
-	@NETLIST=$(FLOW_DIR)/synth.v NETLIST_JSON=$(ECO_FLOW_DIR)/start_synth.json \
-	  $(YOSYS) -q -c scripts/eco/netlist_json.tcl > $(ECO_FLOW_DIR)/netlist_json.log 2>&1
-	@NETLIST=$(ECO_FLOW_DIR)/synth.v NETLIST_JSON=$(ECO_FLOW_DIR)/synth.json \
-	  $(YOSYS) -q -c scripts/eco/netlist_json.tcl >> $(ECO_FLOW_DIR)/netlist_json.log 2>&1
-	$(PYTHON) scripts/eco/cones.py --old $(ECO_FLOW_DIR)/start_synth.json --new $(ECO_FLOW_DIR)/synth.json \
-	  --lib $(ECO_LIBS) --patch $@ --report $(ECO_FLOW_DIR)/cones.rpt
-
-# The cones patched into the 1.0 final database and placed
-$(ECO_FLOW_DIR)/eco_netlist.stamp: $(FLOW_DIR)/final.odb $(FLOW_DIR)/scan_chains.rpt $(ECO_FLOW_DIR)/patch.json \
-                                   flow/eco_netlist.tcl $(SETTINGS) $(CLOSURE) FORCE
-	$(call eco_stamp,$(filter-out FORCE,$^))
-
-$(ECO_FLOW_DIR)/eco_netlist.odb: $(ECO_FLOW_DIR)/eco_netlist.stamp
-	$(call run_eco_stage,eco_netlist,ECO_START=$(FLOW_DIR)/final.odb ECO_CHAINS=$(FLOW_DIR)/scan_chains.rpt)
-
-$(ECO_FLOW_DIR)/scan_chains.rpt: $(ECO_FLOW_DIR)/eco_netlist.odb ;
-
-$(ECO_FLOW_DIR)/eco_route.stamp: $(ECO_FLOW_DIR)/eco_netlist.odb flow/eco_route.tcl $(SETTINGS) $(CLOSURE) $(SDC) FORCE
-	$(call eco_stamp,$(filter-out FORCE,$^))
-
-$(ECO_FLOW_DIR)/eco_route.odb: $(ECO_FLOW_DIR)/eco_route.stamp
-	$(call run_eco_stage,eco_route)
-
-# The routed repair rounds of 1.0 on the patched layout, with the same
-# retry on a pin without access
-define run_eco_repair
-	@rm -f $(ECO_FLOW_DIR)/$(1)_access.txt
-	@for attempt in 1 2 3; do \
-	  ECO_STAGE=$(1) ECO_INPUT=$(2) $(MAKE) --no-print-directory eco-repair-attempt ECO_NAME=$(1) && exit 0; \
-	  [ -s $(ECO_FLOW_DIR)/$(1)_access.txt ] || exit 1; \
-	  echo "$(1): attempt $$attempt found no access to $$(wc -l < $(ECO_FLOW_DIR)/$(1)_access.txt) pins"; \
-	done; exit 1
-endef
-
-.PHONY: eco-repair-attempt
-eco-repair-attempt:
-	@echo "== $(ECO_NAME)"
-	@start=$$(date +%s); \
-	FLOW_DIR=$(ECO_FLOW_DIR) $(OPENROAD) -no_init -exit flow/eco.tcl > $(ECO_FLOW_DIR)/$(ECO_NAME).log 2>&1 \
-	  || { tail -20 $(ECO_FLOW_DIR)/$(ECO_NAME).log; exit 1; }; \
-	echo "$(ECO_NAME) $$(( $$(date +%s) - start )) s" | tee $(ECO_FLOW_DIR)/$(ECO_NAME).time
-
-$(ECO_FLOW_DIR)/eco.stamp: $(ECO_FLOW_DIR)/eco_route.odb flow/eco.tcl $(SETTINGS) $(CLOSURE) $(SDC) FORCE
-	$(call eco_stamp,$(filter-out FORCE,$^))
-
-$(ECO_FLOW_DIR)/eco.odb: $(ECO_FLOW_DIR)/eco.stamp
-	$(call run_eco_repair,eco,eco_route)
-
-$(ECO_FLOW_DIR)/eco2.stamp: $(ECO_FLOW_DIR)/eco.odb flow/eco.tcl $(SETTINGS) $(CLOSURE) $(SDC) FORCE
-	$(call eco_stamp,$(filter-out FORCE,$^))
-
-$(ECO_FLOW_DIR)/eco2.odb: $(ECO_FLOW_DIR)/eco2.stamp
-	$(call run_eco_repair,eco2,eco)
-
-$(ECO_FLOW_DIR)/final.stamp: $(ECO_FLOW_DIR)/eco2.odb flow/final.tcl $(SETTINGS) $(CLOSURE) $(SDC) FORCE
-	$(call eco_stamp,$(filter-out FORCE,$^))
-
-$(ECO_FLOW_DIR)/final.gds: $(ECO_FLOW_DIR)/final.stamp
-	$(call run_eco_stage,final)
-
-$(ECO_FLOW_DIR)/final.odb $(ECO_FLOW_DIR)/final.v $(ECO_FLOW_DIR)/final.def $(ECO_FLOW_DIR)/final.spef \
-$(ECO_FLOW_DIR)/final.rpt: $(ECO_FLOW_DIR)/final.gds ;
-
-# ==========================================================================
-# ECO hand-off views
-# ==========================================================================
-
-ECO_SDCS   := $(ECO_HANDOFF)/pendant_xc_func.sdc $(ECO_HANDOFF)/pendant_xc_shift.sdc
-ECO_COPIES := $(ECO_HANDOFF)/pendant_xc.gds $(ECO_HANDOFF)/pendant_xc.v $(ECO_HANDOFF)/pendant_xc.spef
-
-$(ECO_HANDOFF)/pendant_xc.lef: $(ECO_FLOW_DIR)/final.gds flow/views.tcl
-	@mkdir -p $(ECO_HANDOFF)
-	@for corner in SS TT FF; do \
-	  echo "== eco views $$corner"; \
-	  FLOW_DIR=$(ECO_FLOW_DIR) VIEW_DIR=$(ECO_HANDOFF) VIEW_CORNER=$$corner \
-	    $(OPENROAD) -no_init -exit flow/views.tcl > $(ECO_HANDOFF)/views_$$corner.log 2>&1 \
-	    || { tail -20 $(ECO_HANDOFF)/views_$$corner.log; exit 1; }; \
-	done
-
-$(ECO_SDCS): $(ECO_HANDOFF)/pendant_xc_%.sdc: $(ECO_FLOW_DIR)/final.gds flow/handoff_sdc.tcl flow/handoff_slack.tcl $(SDC)
-	@mkdir -p $(ECO_HANDOFF)
-	@echo "== eco handoff sdc $*"
-	@FLOW_DIR=$(ECO_FLOW_DIR) VIEW_DIR=$(ECO_HANDOFF) VIEW_MODE=$* \
-	  $(OPENROAD) -no_init -exit flow/handoff_sdc.tcl > $(ECO_HANDOFF)/handoff_sdc_$*.log 2>&1 \
-	  || { tail -20 $(ECO_HANDOFF)/handoff_sdc_$*.log; exit 1; }
-
-$(ECO_COPIES): $(ECO_HANDOFF)/pendant_xc.%: $(ECO_FLOW_DIR)/final.%
-	@mkdir -p $(ECO_HANDOFF)
-	cp $< $@
-
-eco-handoff: $(ECO_HANDOFF)/pendant_xc.lef $(ECO_SDCS) $(ECO_COPIES)
-	@ls $(ECO_HANDOFF)
-
-# Small picture of the ECO layout for its run record
-eco-picture: $(ECO_FLOW_DIR)/final.gds flow/eco_picture.tcl
-	FLOW_DIR=$(ECO_FLOW_DIR) $(OPENROAD) -no_init -exit flow/eco_picture.tcl > $(ECO_FLOW_DIR)/eco_picture.log 2>&1
-	cp $(ECO_FLOW_DIR)/eco_final_small.png runs/routed_0014.png
-
-eco-views: eco-handoff
-	@mkdir -p eco/views
-	cp $(addprefix $(ECO_HANDOFF)/,$(VIEW_FILES)) eco/views/
-
-# ==========================================================================
-# ECO own checks
-# ==========================================================================
-
-# The own checks of the 1.0 layout, run on the ECO layout and the patched
-# sources, each with its bad case. Results go under build/eco.
-ECO_OVERRIDES := FINAL_DB=$(ECO_FLOW_DIR)/final.odb FINAL_SPEF=$(ECO_FLOW_DIR)/final.spef \
-                 FINAL_DEF=$(ECO_FLOW_DIR)/final.def FINAL_LEF=$(ECO_HANDOFF)/pendant_xc.lef \
-                 CHECKS_DIR=$(ECO_DIR)/checks BUS_DB=$(ECO_FLOW_DIR)/final.odb \
-                 BUS_SPEF=$(ECO_FLOW_DIR)/final.spef BUS_PLAN_DIR=$(ECO_DIR)/bus_plan
-ECO_LAYOUT_CHECKS := check-final check-vt check-vt-bad check-clocks check-clocks-bad \
-                     bus-plan bus-plan-bad bus-plan-station-bad
-ECO_OWN_CHECKS := $(addprefix eco-,$(ECO_LAYOUT_CHECKS)) eco-four-state eco-four-state-bad \
-                  eco-scan-shift eco-scan-shift-bad eco-handoff-sdc-check eco-handoff-sdc-check-bad \
-                  eco-latency eco-latency-bad
-
-.PHONY: $(ECO_OWN_CHECKS) eco-hold-classes
-
-$(addprefix eco-,$(ECO_LAYOUT_CHECKS)): eco-%: $(ECO_FLOW_DIR)/final.gds $(ECO_HANDOFF)/pendant_xc.lef
-	@$(MAKE) --no-print-directory $* $(ECO_OVERRIDES)
-
-# Four-state simulation of the patched RTL, which also reads ERROR
-ECO_FOUR_STATE_DIR := $(ECO_DIR)/four_state
-
-$(ECO_FOUR_STATE_DIR)/four_state.vvp: $(ECO_DESIGN) macros/fakeregfile_128x64.sv macros/fakeram7_64x256.sv
-	@mkdir -p $(ECO_FOUR_STATE_DIR)
-	iverilog -g2012 -o $@ -s pxc_four_state_tb -I$(ECO_SRC)/rtl $(ECO_RTL) macros/fakeregfile_128x64.sv macros/fakeram7_64x256.sv \
-	  -l $(STDCELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v -l $(STDCELL_MODELS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
-	  $(ECO_SRC)/tests/four_state/pxc_four_state_tb.sv 2>&1 | grep -v "sorry:" || true
-	@test -f $@
-
-eco-four-state: $(ECO_FOUR_STATE_DIR)/four_state.vvp
-	vvp -n $< | tee $(ECO_FOUR_STATE_DIR)/four_state.log
-	@grep -q "^FOUR-STATE PASS" $(ECO_FOUR_STATE_DIR)/four_state.log
-
-eco-four-state-bad: $(ECO_FOUR_STATE_DIR)/four_state.vvp
-	@vvp -n $< +no_reset > $(ECO_FOUR_STATE_DIR)/four_state_bad.log
-	@if grep -q "^FOUR-STATE FAIL" $(ECO_FOUR_STATE_DIR)/four_state_bad.log; then \
-	  echo "four-state check failed without reset, as it must"; \
-	else echo "four-state check passed without reset"; exit 1; fi
-
-# Scan shift through every chain of the ECO layout, the added registers
-# counted in the chain report
-eco-scan-shift: $(ECO_FLOW_DIR)/final.gds $(ECO_FLOW_DIR)/scan_chains.rpt
-	OPENROAD=$(OPENROAD) scripts/scan_shift/run_scan_shift.sh \
-	  $(ECO_FLOW_DIR)/final.odb $(ECO_FLOW_DIR)/scan_chains.rpt $(ECO_DIR)/scan_shift
-
-eco-scan-shift-bad: $(ECO_FLOW_DIR)/final.gds $(ECO_FLOW_DIR)/scan_chains.rpt
-	@OPENROAD=$(OPENROAD) scripts/scan_shift/run_scan_shift.sh --cut 7 \
-	  $(ECO_FLOW_DIR)/final.odb $(ECO_FLOW_DIR)/scan_chains.rpt $(ECO_DIR)/scan_shift/cut
-
-# Hand-off SDC against the ECO layout's own slack
-ECO_HANDOFF_CHECK_DIR := $(ECO_DIR)/handoff_check
-
-define check_eco_handoff_sdc
-HANDOFF_MODE=$(1) HANDOFF_SDC=$(2) HANDOFF_NETLIST=$(ECO_HANDOFF)/pendant_xc.v \
-	  HANDOFF_SPEF=$(ECO_HANDOFF)/pendant_xc.spef HANDOFF_REFERENCE=$(ECO_HANDOFF)/handoff_sdc_$(1).rpt \
-	  HANDOFF_REPORT=$(ECO_HANDOFF_CHECK_DIR)/$(3).rpt $(if $(filter func,$(1)),FINAL_REPORT=$(ECO_FLOW_DIR)/final.rpt) \
-	  $(OPENROAD) -no_init -exit scripts/check_handoff_sdc.tcl > $(ECO_HANDOFF_CHECK_DIR)/$(3).log 2>&1
-endef
-
-ECO_HANDOFF_CHECK_INPUTS := $(ECO_SDCS) $(ECO_HANDOFF)/pendant_xc.v $(ECO_HANDOFF)/pendant_xc.spef \
-                            $(ECO_FLOW_DIR)/final.rpt scripts/check_handoff_sdc.tcl flow/handoff_slack.tcl
-
-eco-handoff-sdc-check: $(ECO_HANDOFF_CHECK_INPUTS)
-	@mkdir -p $(ECO_HANDOFF_CHECK_DIR)
-	@$(call check_eco_handoff_sdc,func,$(ECO_HANDOFF)/pendant_xc_func.sdc,func); func_status=$$?; \
-	  grep -E $(HANDOFF_LINES) $(ECO_HANDOFF_CHECK_DIR)/func.log; \
-	  $(call check_eco_handoff_sdc,shift,$(ECO_HANDOFF)/pendant_xc_shift.sdc,shift); shift_status=$$?; \
-	  grep -E $(HANDOFF_LINES) $(ECO_HANDOFF_CHECK_DIR)/shift.log; \
-	  [ $$func_status -eq 0 ] && [ $$shift_status -eq 0 ]
-
-ECO_BAD_SDC := $(ECO_HANDOFF_CHECK_DIR)/pendant_xc_func_bad.sdc
-
-eco-handoff-sdc-check-bad: $(ECO_HANDOFF_CHECK_INPUTS)
-	@mkdir -p $(ECO_HANDOFF_CHECK_DIR)
-	@grep -v -E '^set_input_delay .* -min .*\[get_ports \{in_data\[' $(ECO_HANDOFF)/pendant_xc_func.sdc > $(ECO_BAD_SDC)
-	@$(call check_eco_handoff_sdc,func,$(ECO_BAD_SDC),func_bad); \
-	  grep -E $(HANDOFF_LINES) $(ECO_HANDOFF_CHECK_DIR)/func_bad.log; \
-	  grep -qx "check_handoff_sdc func: 2 failed: lane_data_in ports" $(ECO_HANDOFF_CHECK_DIR)/func_bad.log \
-	  && echo "check_handoff_sdc failed the SDC without the in_data hold budget as expected" \
-	  || { echo "check_handoff_sdc did not fail the SDC without the in_data hold budget as expected"; exit 1; }
-
-# Frame latency of the ECO netlist under the patched bench
-eco-latency: $(ECO_FLOW_DIR)/final.gds $(ECO_DESIGN)
-	@LATENCY_DESIGN=$(ECO_DESIGN) THREADS=4 YOSYS=$(YOSYS) \
-	  scripts/latency/run_latency.sh $(ECO_FLOW_DIR)/final.v $(ECO_DIR)/latency/final
-
-eco-latency-bad: $(ECO_FLOW_DIR)/final.gds $(ECO_DESIGN)
-	@LATENCY_DESIGN=$(ECO_DESIGN) THREADS=4 YOSYS=$(YOSYS) \
-	  scripts/latency/run_latency.sh --late-lane 3 $(ECO_FLOW_DIR)/final.v $(ECO_DIR)/latency/late
-
-# Hold cells of the ECO layout by class, beside those of 1.0
-eco-hold-classes: $(ECO_FLOW_DIR)/final.gds
-	@$(MAKE) --no-print-directory hold-classes HOLD_DB=$(ECO_FLOW_DIR)/final.odb \
-	  HOLD_SPEF=$(ECO_FLOW_DIR)/final.spef HOLD_DIR=$(ECO_DIR)/hold_classes
-
-# Hand-written mutants of the logic that release 1.1 adds, each run
-# through every run of the patched bench; the bad case adds a mutant that
-# changes nothing, which survives and must make the script fail.
-HAND_MUTANT_MODELS := macros/fakeregfile_128x64.sv macros/fakeram7_64x256.sv
-
-.PHONY: eco-hand-mutants eco-hand-mutants-bad
-eco-hand-mutants: $(ECO_DESIGN)
-	@scripts/eco/hand_mutants.py --design $(ECO_DESIGN) --macros $(HAND_MUTANT_MODELS) \
-	  --jobs $(THREADS) --out $(ECO_DIR)/hand_mutants > $(ECO_DIR)/hand_mutants.log; \
-	  status=$$?; cat $(ECO_DIR)/hand_mutants.log; exit $$status
-
-eco-hand-mutants-bad: $(ECO_DESIGN)
-	@scripts/eco/hand_mutants.py --design $(ECO_DESIGN) --macros $(HAND_MUTANT_MODELS) \
-	  --jobs $(THREADS) --out $(ECO_DIR)/hand_mutants_bad --bad > $(ECO_DIR)/hand_mutants_bad.log; \
-	  status=$$?; tail -3 $(ECO_DIR)/hand_mutants_bad.log; \
-	  grep -q "^hand_mutants: survivors: no_change$$" $(ECO_DIR)/hand_mutants_bad.log && [ $$status = 1 ] \
-	  && echo "hand_mutants failed on the mutant that changes nothing as expected" \
-	  || { echo "hand_mutants did not fail on the mutant that changes nothing"; exit 1; }
-
-# ==========================================================================
-# ECO sign-off
-# ==========================================================================
-
-# The ECO configuration on the ECO layout, beside the own checks above
-eco-signoff: $(ECO_FLOW_DIR)/final.gds eco-handoff
-	@mkdir -p build/signoff
-	@{ signoff run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/pendant_xc_eco \
-	     > build/signoff/pendant_xc_eco.log 2>&1; echo $$? > build/signoff/pendant_xc_eco.status; } & \
-	failed=""; \
-	for check in $(ECO_OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
-	done; \
-	wait; \
-	cat build/signoff/pendant_xc_eco.log; \
-	[ "$$(cat build/signoff/pendant_xc_eco.status)" = 0 ] || failed="$$failed eco-signoff"; \
-	status=0; \
-	for check in $$failed; do \
-	  if grep -q "^$$check " signoff/pending; then echo "open: $$check (signoff/pending)"; \
-	  else echo "failed: $$check"; status=1; fi; \
-	done; \
-	exit $$status
 
 clean-flow:
 	rm -rf $(FLOW_DIR)

@@ -7,6 +7,7 @@ source flow/closure.tcl
 set out_dir  $::env(FLOW_DIR)
 set view_dir $::env(VIEW_DIR)
 set corner   $::env(VIEW_CORNER)
+set mode     $::env(VIEW_MODE)
 file mkdir $view_dir
 
 # One corner a session, since with several loaded the fast view takes the
@@ -43,7 +44,7 @@ proc obstruction_lines {file layer} {
   return $lines
 }
 
-if {$corner eq "SS"} {
+if {$corner eq "SS" && $mode eq "func"} {
   set whole $view_dir/${design}_whole.lef
   set drawn $view_dir/${design}_drawn.lef
   write_abstract_lef -bloat_occupied_layers $whole
@@ -75,9 +76,11 @@ if {$corner eq "SS"} {
 # Timing model
 # ==========================================================================
 
-# The model is written in func with the test pins held. The SDC's input
-# driver is left out, since the model would count it into every arc and
-# the top adds its own.
+# One model a mode, with the test pins held as the mode's constraints hold
+# them: low in func, where the scan ports have no arcs, and high in shift,
+# where scan_in and scan_out are timed against their clocks. The SDC's
+# input driver is left out, since the model would count it into every arc
+# and the top adds its own.
 set channel [open $sdc_file]
 set constraints [read $channel]
 close $channel
@@ -88,11 +91,24 @@ puts $channel $constraints
 close $channel
 
 unset -nocomplain ::env(PXC_TEST_PINS)
-set ::env(SIGNOFF_MODE) func
+set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 1
 read_sdc $view_sdc
 
+# With the test enable held high, the kit's clock gate selects arcs that
+# carry falling delays only, and the timer then drops the rising edge of
+# every gated clock, so the chains that end behind a clock gate would have
+# no arc to scan_out. The gates' test enables are left unknown instead,
+# which passes both edges as the gate does in shift.
+if {$mode eq "shift"} {
+  set clock_gates [get_cells -hierarchical -filter "ref_name=~ICG*"]
+  set_logic_dc [get_pins -of_objects $clock_gates -filter "lib_pin_name==SE"]
+}
+
 set name [string tolower $corner]
+if {$mode ne "func"} {
+  set name ${mode}_$name
+}
 set model $view_dir/${design}_${name}_model.lib
 write_timing_model -library_name ${design}_$name -cell_name $design $model
 
@@ -101,7 +117,7 @@ set text [read $channel]
 close $channel
 set rule [string repeat = 74]
 set channel [open $view_dir/${design}_$name.lib w]
-puts $channel "/* $rule\n   ${design}_$name.lib  Timing model at $corner, written by make handoff\n   $rule */\n"
+puts $channel "/* $rule\n   ${design}_$name.lib  Timing model in $mode at $corner, written by make handoff\n   $rule */\n"
 puts -nonewline $channel $text
 close $channel
 file delete $model
