@@ -16,9 +16,11 @@ Plan, 10.1 and 10.2) had a reading of its own, by the same method, which
 added cases 20 to 23. Release 1.1, which flags missing frame and multiframe
 strobes and gives the revision in ``ID`` (Interface Specification, 2.3 and
 3.3), was worked through by the same method against the timebase rules, and
-added cases 24 to 31. Each finding below was corrected in the Pendant-XC
-Implementation Plan or the Pendant-XC Interface Specification before the RTL
-was written, or is marked open.
+added cases 24 to 31. Each of these findings was corrected in the
+Pendant-XC Implementation Plan or the Pendant-XC Interface Specification
+before the RTL was written, or is marked open. Case 32 is a fault of the
+release 1.1 RTL against the Interface Specification, section 4.3, mended in
+release 1.2.
 
 1. Findings
 ===========
@@ -271,3 +273,15 @@ The findings are listed in the table below. Bench runs are named by their
      - ``ID`` bits 15:8 give the revision, and revision 1 reads 0x5058_0110.
      - every bench run reads ``ID`` after reset; bench run
        ``missing_strobes``
+   * - 32
+     - A relock word at slot 55 of period 255 skips the decision point, but
+       the decision is decoded from the count of the word one station after
+       ING, which still reads slot 54 in the relock cycle, so the block
+       swaps a multiframe early.
+     - serious
+     - Neither the decision point nor the lateness flag that ``COMMIT``
+       checks is decoded in a relock cycle, so they follow the new count.
+     - bench run ``strobes`` (relock words at slots 54, 55 and 56 of period
+       255, ``MULTIFRAME`` and the switched page checked in every frame of
+       two multiframes); no run issues a ``COMMIT`` in the relock cycle
+       itself, so the lateness flag's part is not exercised

@@ -153,7 +153,7 @@ interface pxc_tb_lanes (input logic clk);
           period = 0;
           multiframe = (multiframe + 1) & 16'hFFFF;
         end
-        if (mfs) fail("bench schedule: in_mfs on a relock word");
+        if (mfs && period != 0) fail("bench schedule: in_mfs on a relock word away from period 0");
         relocks++;
         last_relock_cycle = c;
       end

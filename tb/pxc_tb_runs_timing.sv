@@ -12,9 +12,9 @@ module pxc_tb_runs_timing;
   initial begin
     wait (pxc_tb.started);
     case (run_name)
-      "strobes":         begin pxc_tb.claim(600_000); strobes();         pxc_tb.finish_run(); end
-      "missing_strobes": begin pxc_tb.claim(200_000); missing_strobes(); pxc_tb.finish_run(); end
-      "missing_clear":   begin pxc_tb.claim(120_000); missing_clear();   pxc_tb.finish_run(); end
+      "strobes":         begin pxc_tb.claim(760_000); strobes(); relock_decision(); pxc_tb.finish_run(); end
+      "missing_strobes": begin pxc_tb.claim(200_000); missing_strobes();            pxc_tb.finish_run(); end
+      "missing_clear":   begin pxc_tb.claim(120_000); missing_clear();              pxc_tb.finish_run(); end
       default: ;
     endcase
   end
@@ -557,6 +557,133 @@ module pxc_tb_runs_timing;
       fail($sformatf("clears keep FS_MISSING up to offset %0d and reads see it from offset %0d, not one offset apart",
                      last_kept, first_seen));
     end
+  endtask
+
+  // ==========================================================================
+  // relock_decision
+  // ==========================================================================
+
+  // Running slot of period 255 whose word is at the pins in the decision cycle
+  localparam int DECISION_PIN_SLOT = SLOTS - LEAD;
+
+  // Maps A and B differ only in the middles read by egress lanes 0 and 1 at
+  // output slot 40, so every switched frame tells them apart
+  connection_page map_a = new();
+  connection_page map_b = new();
+
+  function automatic void build_pair();
+    int         in_slots [4]  = '{4, 19, 33, 58};
+    int         out_slots [4] = '{6, 21, 40, 61};
+    page_word_t word;
+    if (!build_block(map_a, in_slots, out_slots, 2)) fail("bench model could not build map A");
+    map_b.copy_from(map_a);
+    word = map_b.words[40];
+    word = with_out_sel(word, 0, out_sel_of(map_a.words[40], 1));
+    word = with_out_sel(word, 1, out_sel_of(map_a.words[40], 0));
+    map_b.words[40] = word;
+  endfunction
+
+  task automatic load_other_map();
+    if (pxc_tb.active_page.differing_words(map_a) == 0) pxc_tb.load_standby(map_b);
+    else pxc_tb.load_standby(map_a);
+  endtask
+
+  function automatic logic [31:0] locked_status(bit pending, bit active);
+    return (32'h1 << STATUS_LOCKED) | (32'(pending) << STATUS_PENDING) | (32'(active) << STATUS_ACTIVE);
+  endfunction
+
+  // COMMIT with AT names the next multiframe X, and in period 254 of X - 1
+  // the strobes move late cycles late for good. The word at running slot
+  // late of period 255 then relocks as slot 0 of period 0 of X, and one
+  // ahead of the decision cycle moves the swap to X + 1.
+  task automatic relock_trial(input int late);
+    logic [31:0] value;
+    int          target  = pxc_tb.lanes.multiframe + 1;
+    int          earlier = pxc_tb.last_swap;
+    bit          skipped = (late < DECISION_PIN_SLOT);
+    int          swap_at = skipped ? target + 1 : target;
+    int          relocks = pxc_tb.lanes.relocks;
+    int          swap_mf;
+    longint      candidate_word;
+    longint      relock_word;
+    longint      decision;
+    string       what = $sformatf("a relock at slot %0d of period 255", late);
+
+    // Other page, COMMIT AT X
+    load_other_map();
+    if (pxc_tb.lanes.period >= PERIODS / 2) fail("bench: the COMMIT came late in its multiframe");
+    pxc_tb.scoreboard.expect_swap(pxc_tb.standby_page, swap_at, swap_at);
+    pxc_tb.port.write(ADDR_COMMAND, pxc_tb.port.command_word(OP_COMMIT, 1'b1, target));
+    pxc_tb.port.expect_errors(32'h0, $sformatf("COMMIT AT multiframe %0d", target));
+    check_status(locked_status(1'b1, pxc_tb.active_bit), 32'h1F, "after a COMMIT with AT");
+
+    // Candidate and relock word
+    // The relock word carries in_mfs as well, because it becomes period 0.
+    candidate_word = pxc_tb.lanes.predict_cycle(target - 1, PERIODS - 2, late);
+    relock_word = candidate_word + SLOTS;
+    pxc_tb.lanes.wait_until(candidate_word - SLOTS + 4);
+    pxc_tb.lanes.frame_phase = pxc_tb.lanes.floor_mod(candidate_word, SLOTS);
+    pxc_tb.lanes.force_strobes(relock_word, 1'b1, 1'b1);
+    pxc_tb.lanes.wait_until(relock_word + 2 * SLOTS);
+    if (pxc_tb.lanes.relocks != relocks + 1 || pxc_tb.lanes.last_relock_cycle != relock_word) begin
+      fail($sformatf("bench: model did not relock at cycle %0d", relock_word));
+    end
+    expect_equal("model multiframe after the relock", 32'(pxc_tb.lanes.multiframe), 32'(target));
+
+    // MULTIFRAME and ERROR in X
+    pxc_tb.port.read(ADDR_MULTIFRAME, value);
+    expect_equal({"MULTIFRAME after ", what}, value, {16'(skipped ? earlier : target), 16'(target)});
+    pxc_tb.port.expect_all_errors(FS_FLAG | RELOCK, what);
+
+    // Last reads before the next decision
+    if (skipped) begin
+      check_status(locked_status(1'b1, pxc_tb.active_bit), 32'h1F, {"after ", what});
+      decision = pxc_tb.lanes.decision_cycle(target + 1);
+      pxc_tb.align_request(decision - 6 * SLOTS);
+      pxc_tb.port.status(value);
+      expect_equal({"STATUS before the next decision point after ", what}, value & 32'h1F,
+                   locked_status(1'b1, pxc_tb.active_bit));
+      pxc_tb.port.read(ADDR_MULTIFRAME, value);
+      expect_equal({"MULTIFRAME before the next decision point after ", what}, value,
+                   {16'(earlier), 16'(target)});
+      if (pxc_tb.port.ack_cycle >= decision) fail("bench: the reads ahead of the decision point came too late");
+    end
+
+    // Swap in MULTIFRAME and the data
+    pxc_tb.wait_swap(swap_at, swap_at, swap_mf);
+    pxc_tb.confirm_swap(swap_mf);
+    note($sformatf("COMMIT AT multiframe %0d with %s: swap in multiframe %0d", target, what, swap_mf));
+
+    // Next trial from X + 1
+    pxc_tb.lanes.wait_until(pxc_tb.lanes.predict_cycle(target + 1, 1, 0));
+  endtask
+
+  // Follows strobes() in the same run
+  task automatic relock_decision();
+    int swap_mf;
+
+    // Locked, no swap pending, ERROR clear
+    check_status(locked_status(1'b0, pxc_tb.active_bit), 32'h1F, "ahead of the relock trials");
+    if (pxc_tb.scoreboard.swap_pending) fail("bench: a swap still expected ahead of the relock trials");
+    pxc_tb.port.expect_all_errors(32'h0, "ahead of the relock trials");
+
+    // Map A active
+    // strobes() ends with a multiframe candidate pending. The swap crosses
+    // the next period 0, whose in_mfs drops it, so no relock word below can
+    // realign the multiframe.
+    build_pair();
+    pxc_tb.load_standby(map_a);
+    pxc_tb.commit_and_swap(swap_mf);
+    if (pxc_tb.lanes.mf_candidate) fail("bench: multiframe candidate still pending ahead of the relock trials");
+
+    // Slot 55 goes last, because a wrong swap there fails every frame of X
+    // and soon reaches the failure limit.
+    relock_trial(DECISION_PIN_SLOT - 2);
+    relock_trial(DECISION_PIN_SLOT);
+    relock_trial(DECISION_PIN_SLOT - 1);
+
+    // The rest of the last multiframe under the new page
+    pxc_tb.lanes.wait_until(pxc_tb.lanes.predict_cycle(pxc_tb.lanes.multiframe + 1, 0, 0));
   endtask
 
 endmodule
