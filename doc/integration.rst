@@ -8,9 +8,9 @@ Pendant-XC Integration Notes
 
 ``pendant_xc`` is delivered as a hardened block with the views listed below.
 The chip top places two of them, one for each 64-bit half of the port word.
-Sections 1 to 8 give release 1.0: every figure in them comes from the
-final layout of run 0012, which run 0013 built again from a clean checkout,
-unchanged, as release 1.0. Section 9 gives what release 1.1 changes.
+Sections 1 to 8 give release 1.2, and every figure in them comes from its
+final layout, built and signed off in run 0018. Section 9 gives what
+changes against the earlier releases.
 
 1. Views
 ========
@@ -18,19 +18,22 @@ unchanged, as release 1.0. Section 9 gives what release 1.1 changes.
 ``make handoff`` writes the views into ``build/handoff/``. They are listed
 in the table below.
 
-=========================  ==================================================
-File                       Content
-=========================  ==================================================
-``pendant_xc.gds``         layout, memories as empty cells
-``pendant_xc.lef``         abstract
-``pendant_xc_ss.lib``      timing model at SS, 0.63 V, 100 C
-``pendant_xc_tt.lib``      timing model at TT
-``pendant_xc_ff.lib``      timing model at FF
-``pendant_xc.v``           final netlist, with scan
-``pendant_xc.spef``        extracted parasitics
-``pendant_xc_func.sdc``    constraints of ``func``, test pins held low
-``pendant_xc_shift.sdc``   constraints of ``shift``, test pins held high
-=========================  ==================================================
+=============================  ==================================================
+File                           Content
+=============================  ==================================================
+``pendant_xc.gds``             layout, memories as empty cells
+``pendant_xc.lef``             abstract
+``pendant_xc_ss.lib``          timing model in ``func`` at SS, 0.63 V, 100 C
+``pendant_xc_tt.lib``          timing model in ``func`` at TT
+``pendant_xc_ff.lib``          timing model in ``func`` at FF
+``pendant_xc_shift_ss.lib``    timing model in ``shift`` at SS
+``pendant_xc_shift_tt.lib``    timing model in ``shift`` at TT
+``pendant_xc_shift_ff.lib``    timing model in ``shift`` at FF
+``pendant_xc.v``               final netlist, with scan
+``pendant_xc.spef``            extracted parasitics
+``pendant_xc_func.sdc``        constraints of ``func``, test pins held low
+``pendant_xc_shift.sdc``       constraints of ``shift``, test pins held high
+=============================  ==================================================
 
 The memories have no layout in the kit, so the top's GDS merge must accept
 ``fakeregfile_128x64`` and ``fakeram7_64x256`` as empty cells, and their
@@ -46,7 +49,7 @@ the budgets of that report. ``make
 handoff-sdc-check`` times each SDC on the hand-off netlist, SPEF and
 Liberty alone and requires the slack of the final layout at every port.
 
-The abstract, the three timing models and both SDCs are committed under
+The abstract, the six timing models and both SDCs are committed under
 ``views/``, each with a banner naming ``make handoff``. ``make views``
 rebuilds them from the current layout and copies them there, and the
 sign-off check ``rebuilt`` holds the committed copies equal to the built
@@ -90,7 +93,7 @@ reserved tracks                 1,312
 ========
 
 ``VDD`` and ``VSS`` are pins on M9, 23 shapes each. On the testbench
-workload the block draws 179.1 mW at TT, of which 152.4 mW is memory power.
+workload the block draws 179.2 mW at TT, of which 152.4 mW is memory power.
 Its own static drop, fed at those pins, is 1.59% on ``VDD`` and 1.41% on
 ``VSS``. The top's grid down to the pins must stay within the rest of the
 2.5% budget, 0.91% on ``VDD`` and 1.09% on ``VSS``.
@@ -101,31 +104,39 @@ Its own static drop, fed at those pins, is 1.59% on ``VDD`` and 1.41% on
 The clock insertion delay inside the block is listed in the table below,
 as the mean arrival at the registers' clock pins in ps. The mappers' and
 deframers' clocks must match it at each corner. The port registers lie
-within 10.5 ps of the mean at SS.
+within 12.5 ps of the mean at SS.
 
 ==========  ========  ========  ========
 Clock       SS        TT        FF
 ==========  ========  ========  ========
-clk         353.3     256.7     202.4
-mgmt_clk    157.3     112.9     88.5
+clk         348.4     253.2     199.7
+mgmt_clk    155.9     112.1     88.0
 ==========  ========  ========  ========
 
 The specification's port budgets (450 ps in, 500 ps out, 4 ns on the
 register port) are counted from the mean arrival at the registers, not from
 the clock pin, so the top must balance the mappers' and deframers' clocks to
 the block's insertion delay. The timing models state the same in terms of
-the pin. At SS, ``in_data`` needs 167 ps of hold on average (217 ps at the
-worst bit) and allows data up to 107 ps after the edge at ``clk`` on
-average (35 ps at the worst bit), and ``out_data`` follows ``clk`` by
-480 ps on average into 15 fF (606 ps at the worst bit).
+the pin. At SS, ``in_data`` needs 135 ps of hold on average (217 ps at the
+worst bit) and allows data up to 64 ps after the edge at ``clk`` on
+average (26 ps at the worst bit), and ``out_data`` follows ``clk`` by
+483 ps on average into 15 fF (562 ps at the worst bit).
 
-The worst hold slack inside the block is +4.1 ps at FF. The top should
-time the block flat, with the hand-off netlist and SPEF, where its own
-wires and drivers at the ports can take a few ps of that.
+The worst hold slack inside the block is +4.2 ps at FF, on a memory's
+write data. The top should time the block flat, with the hand-off netlist
+and SPEF, where its own wires and drivers at the ports can take a few ps
+of that.
 
-Each model was written in a session with one corner loaded, in ``func``
-with the test pins held low, and without the SDC's input driver, which the
-top adds itself.
+Each model was written in a session with one corner and one mode loaded,
+and without the SDC's input driver, which the top adds itself. The
+``func`` models hold the test pins low, so the scan ports have no arcs in
+them. The ``shift`` models hold ``scan_en`` and ``scan_mode`` high, which
+have no arcs there, and time every other port against its clock at the
+shift period, ``scan_in`` and ``scan_out`` included (section 6). In that
+session the clock gates' test enables are left unknown, because with them
+held the kit's clock gate passes only the falling edge of the gated clock
+to the timer, which would leave the chains that end behind a gate without
+an arc to ``scan_out``.
 
 6. Test
 =======
@@ -137,11 +148,17 @@ inverting scan flip-flops returns its pattern inverted.
 =========  ==========  ========  ==========
 Chains     Clock       Length    Output
 =========  ==========  ========  ==========
-0 to 14    clk         430, 431  3, 7, 11 and 14 inverted
+0 to 14    clk         430, 431  odd chains and 14 inverted
 15         mgmt_clk    83        inverted
 =========  ==========  ========  ==========
 
-``scan_out`` is held low outside scan mode.
+``scan_out`` is held low outside scan mode. The ``shift`` models give
+the scan ports' timing against the clock pin. At SS, ``scan_in`` needs up to
+52 ps of setup and 227 ps of hold, and ``scan_out`` follows the clock by
+355 to 721 ps into 5 fF. At FF the figures are 6 ps, 139 ps and 184 to
+414 ps. Chains 0 to 14 are timed against ``clk`` and chain 15 against
+``mgmt_clk``. The top can time shift with these models, or flat with the
+netlist, the SPEF and ``pendant_xc_shift.sdc``.
 
 7. Memory Views
 ===============
@@ -152,8 +169,8 @@ Their cell delays take a 10% derate in place of the 5% of the standard
 cells, and their data and address pins need 50 ps of hold at every corner.
 No memory pin is a port of the block, so the top sees the memory paths only
 through the block's own slack. Every figure that rests on a memory path is
-therefore an estimate: the setup slack into the memories (at least 380 ps at SS)
-and out of them (at least 544 ps), the memory clocks' place in the tree, and
+therefore an estimate: the setup slack into the memories (at least 393 ps at SS)
+and out of them (at least 489 ps), the memory clocks' place in the tree, and
 152.4 mW of the block's power. The memories have no layout, and the
 layout checks treat them as their abstracts.
 
@@ -165,44 +182,39 @@ The items that stay open at this layout are listed in the table below.
 ===================================  ============================================================
 Item                                 Reason
 ===================================  ============================================================
-DRC over the whole die               the deck runs on 68 of the die's 338 windows in each sign-off run, and 24 draws have reached 243 windows of this layout
+DRC over the whole die               the deck runs on 68 of the die's 338 windows in each sign-off run, and the nine draws of run 0018 have reached 205 windows of this layout
 memory timing and power              rest on the memories' typical-only views (section 7)
 memory layout                        the memories are empty cells in the GDS, which the top's merge must accept or fill
-hold inside the block                +4.1 ps at FF, to be confirmed in the top's flat timing (section 5)
+hold inside the block                +4.2 ps at FF, to be confirmed in the top's flat timing (section 5)
+shift timing behind clock gates      with ``scan_en`` held high the sign-off timer passes no rising edge through the kit's clock gate, so the 1,318 flip-flops behind the 19 gates are timed in ``shift`` only by the flow's report with the test pins free, at the 1 GHz period
 control mutants 98, 104, 105, 108    they change no value that a consumer samples, so no test at the pins sees them (run 0005)
 review-draw mutants 4 and 21         reasoned invisible at the pins (run 0011)
 ===================================  ============================================================
 
-9. Release 1.1
-==============
+9. Earlier Releases
+===================
 
-Release 1.1 is an ECO on the layout of release 1.0. It adds the strobe
-flags ``FS_MISSING`` and ``MFS_MISSING`` in ``ERROR`` bits 9 and 10 and the
-revision in ``ID`` bits 15:8, which reads 0x5058_0110 (Pendant-XC Interface
-Specification, sections 2.3 and 3.2). The figures of this section come from
-the ECO layout of run 0014, which runs 0015 and 0016 built again from a
-clean checkout with the same views, byte for byte; run 0016 is the build
-of release 1.1 (commit c4ca98f, tag ``v1.1``). What changes for the chip
-top is listed in the table below.
+Release 1.2 is a new layout, so every figure above differs from those of
+releases 1.0 and 1.1 (runs 0013 and 0016), whose views stay committed
+under ``views/`` at tag ``v1.0`` and under ``eco/views/``. What changes for
+the chip top against release 1.1 is listed in the table below.
 
 =====================  ======================================================
-View or figure         Release 1.1 against 1.0
+View or figure         Release 1.2 against 1.1
 =====================  ======================================================
-Outline and pins       unchanged; the abstract's 2,171 pins equal those of 1.0
-Abstract               four more obstruction rectangles on M2 to M4 over the
-                       register block, no change on M5 to M7
-Timing models          the same arcs, their values within 0.7 ps, and the
-                       area 0.04% larger
-SDCs                   the same budgets, each written against the register
-                       that now lies nearest to the mean clock arrival
-Hold inside the block  +3.1 ps at FF, on the clear path of the added
-                       ``FS_MISSING`` register
-Scan chains            chain 4 has 431 flops and chain 5 has 433, and both now
-                       return their pattern inverted
+Behaviour              a relock word at slot 55 or earlier of period 255
+                       skips the swap decision, which release 1.1 took
+                       (Pendant-XC Interface Specification, section 4.3)
+Outline and pins       unchanged, 2,171 pins on the same edges and layers
+Abstract               new obstructions, from the new layout
+Timing models          new values from the new layout, and three ``shift``
+                       models beside the three ``func`` models
+SDCs                   the same budgets, written against the reference
+                       registers of the new layout
+Scan chains            the odd chains 1 to 13 and chain 14 have 431 flops
+                       and return their pattern inverted
 =====================  ======================================================
 
-The views of release 1.1 are written by ``make eco-handoff`` into
-``build/eco/handoff/``, and the text views are committed under
-``eco/views/``. The clock insertion delays of section 5 change by 0.2 ps
-at most. Software that reads ``ID`` can tell the two releases apart, and
-must treat bits 9 and 10 of ``ERROR`` as reserved on revision 0.
+``ID`` reads 0x5058_0110 in both releases, so software cannot tell release
+1.2 from 1.1 by its registers. It must treat bits 9 and 10 of ``ERROR`` as
+reserved on revision 0 (release 1.0).

@@ -1,17 +1,130 @@
 .. ============================================================================
-.. release_notes.rst : contents and rebuild of releases 1.0 and 1.1
+.. release_notes.rst : contents and rebuild of releases 1.0 to 1.2
 .. ============================================================================
 
 ==============================
 Pendant-XC Release Notes
 ==============================
 
-Two releases of ``pendant_xc`` stand: release 1.0, the hardened block as
-first signed off, and release 1.1, an ECO on the layout of release 1.0 that
-adds the strobe flags and the revision field. Section 1 gives release 1.1,
-section 2 release 1.0 and section 3 how to rebuild each of them.
+Three releases of ``pendant_xc`` stand. Release 1.0 is the hardened block
+as first signed off. Release 1.1 is an ECO on the layout of release 1.0
+that adds the strobe flags and the revision field. Release 1.2 is a new
+layout of sources that hold the change of release 1.1 and mend the swap
+decision at a relock. Section 1 gives release 1.2, section 2 release 1.1,
+section 3 release 1.0 and section 4 how to rebuild each of them.
 
-1. Release 1.1
+1. Release 1.2
+==============
+
+Release 1.2 is built from commit 4d2de60 (tag ``v1.2``). Run 0018 built
+its layout with ``make final THREADS=12`` and signed it off with ``make
+signoff THREADS=12`` in the same build folder. The sign-off command ended
+in SIGNOFF PASS in both modes at SS, TT and FF on the second ``make
+signoff``, after the new views were committed (the first failed only on
+``rebuilt``), every own check passed with its failing case, and the
+release bars (``signoff run
+signoff/pendant_xc.toml --release``) ended in SIGNOFF PASS on that layout.
+The layout's inputs (RTL, design description, flow scripts, settings and
+constraints) equal those of the release commit by their content stamps.
+A ``make signoff`` of the release commit from a clean checkout was not
+run.
+
+1.1 Change
+----------
+
+The changes are listed in the table below. The register map and ``ID``
+are those of release 1.1, so ``ID`` reads 0x5058_0110 in both releases.
+
+===========================  ===================================================
+Item                         Release 1.2
+===========================  ===================================================
+Swap decision at a relock    a relock word that the running count numbers slot
+                             55 or earlier of period 255 skips the decision
+                             point, and the swap takes place at the next one
+                             (Pendant-XC Interface Specification, section 4.3);
+                             release 1.1 still decided at slot 55
+``COMMIT`` lateness          the check of a ``COMMIT`` with ``AT`` against the
+                             decision point follows the new count in a relock
+                             cycle, as the decision does
+Timing models                three ``shift`` models (``pendant_xc_shift_ss.lib``,
+                             ``_tt``, ``_ff``) with arcs on ``scan_in`` and
+                             ``scan_out`` beside the three ``func`` models
+Four-state check             the compile fails when iverilog fails, instead of
+                             leaving an older binary to pass
+===========================  ===================================================
+
+1.2 Contents
+------------
+
+The sources of release 1.2 hold the patches of release 1.1, so ``rtl/``,
+``tb/`` and ``tests/`` carry the strobe flags and the revision field, and
+``make final`` builds the layout of release 1.2. The testbench's
+``strobes`` run ends with three relock trials at slots 54, 56 and 55 of
+period 255. The ECO of release 1.1 (``eco/``, ``scripts/eco/``,
+``flow/eco_netlist.tcl``, ``flow/eco_route.tcl``,
+``signoff/pendant_xc_eco.toml``, ``eco/views/``) stays in the tree outside
+the build and CI, and runs at commit 9e61284.
+
+1.3 Views
+---------
+
+The views of release 1.2 have the names and formats of release 1.0
+(section 3.2), and add ``pendant_xc_shift_ss.lib``, ``pendant_xc_shift_tt.lib``
+and ``pendant_xc_shift_ff.lib``, committed under ``views/`` beside the
+others and held equal to the built ones by the check ``rebuilt``. The
+abstract keeps the 2,171 pins of releases 1.0 and 1.1 on the same
+shapes. How the chip top reads the models is given in the Pendant-XC
+Integration Notes, sections 5 and 6.
+
+1.4 Figures
+-----------
+
+The main figures of run 0018 are listed in the table below, beside those of
+release 1.1 from run 0016. The slack figures are the sign-off command's.
+
+=============================  ==============================  ==============================
+Figure                         Release 1.2 (run 0018)          Release 1.1 (run 0016)
+=============================  ==============================  ==============================
+Setup slack, func              +141.0 ps at SS, +300.0 at TT,  +112.0 ps at SS, +272.0 at TT,
+                               +344.8 at FF                    +325.2 at FF
+Hold slack                     +23.9 ps at SS, +12.9 at TT,    +23.3 ps at SS, +12.3 at TT,
+                               +4.2 at FF                      +3.1 at FF
+Cells                          47,848 synthesized, 52,946      47,797 synthesized, 52,964
+                               routed, 1,482 hold              routed, 1,173 hold
+Cell area                      7,503.7 um2                     7,485.0 um2
+Die                            251.856 x 127.44 um,            251.856 x 127.44 um,
+                               32,097 um2                      32,097 um2
+Power on the workload          179.2 mW                        179.2 mW
+Static IR drop                 1.59% VDD, 1.41% VSS            1.59% VDD, 1.41% VSS
+Frame latency                  69 cycles on each lane          69 cycles on each lane
+Throughput                     1,024 Gb/s                      1,024 Gb/s
+Mutants caught                 30 of 30, 16 of 20              30 of 30, 16 of 20, and 14 of
+                                                               14 by hand (run 0017)
+=============================  ==============================  ==============================
+
+1.5 Known Open Items
+--------------------
+
+The open items of release 1.2 are listed in the table below.
+
+===================================  ============================================================
+Item                                 Reason
+===================================  ============================================================
+DRC over the whole die               each sign-off run checks 68 of the die's 338 windows, and nine draws on this layout have reached 205 of them, all clean
+memory timing and power              rest on the memories' typical-only views, so they are estimates
+memory layout                        the memories are empty cells in the GDS, which the top's merge must accept or fill
+hold inside the block                +4.2 ps at FF on a memory's write data, to be confirmed in the top's flat timing
+shift timing behind clock gates      with ``scan_en`` held high the sign-off timer passes no rising edge through the kit's clock gate, so the 1,318 flip-flops behind the 19 gates are timed in ``shift`` only by the flow's report with the test pins free, at the 1 GHz period (``signoff/pending``)
+``COMMIT`` lateness at a relock      no bench run issues a ``COMMIT`` in the relock cycle itself, so that part of the mend is not exercised
+``COMMIT`` just before a relock      a ``COMMIT`` with ``AT`` checked in the cycle before a relock word at slot 55 still fails with ``PAST``, since the relock is not yet known there
+release 1.1 and 1.2 alike in ``ID``  the revision field was not raised, so software cannot tell the two releases apart
+mutants in the strobe logic          14 hand mutants are all caught on the sources of release 1.2 (run 0018), but they do not cover every expression, no make target runs them, and which of the sign-off draw's mutants fall there was not listed
+clear meeting a strobe event         the bench sets a clear against a strobe event only with its own timing of a register write
+control mutants 98, 104, 105, 108    they change no value that a consumer samples, so no test at the pins sees them
+review-draw mutants 4 and 21         reasoned invisible at the pins
+===================================  ============================================================
+
+2. Release 1.1
 ==============
 
 Release 1.1 is built from commit c4ca98f (tag ``v1.1``). Run 0016 built
@@ -25,10 +138,11 @@ configuration (``signoff run signoff/pendant_xc_eco.toml --release``) also
 ended in SIGNOFF PASS on that layout, with ``frozen`` judged. The commits
 after c4ca98f add the run records, the README's status, this note, the
 run names in the Integration Notes and the hand-mutant script with its two
-make targets (run 0017), which ``make signoff`` does not run. They change
-no source, patch, flow script, constraint, view or configuration.
+make targets (run 0017), which ``make signoff`` does not run. Up to commit
+9e61284 they change no source, patch, flow script, constraint, view or
+configuration, and the ECO's make targets run at that commit.
 
-1.1 Change
+2.1 Change
 ----------
 
 The change is given in the Pendant-XC Interface Specification, sections
@@ -48,7 +162,7 @@ Both flags          sticky, cleared by writing 1; an event in the clearing
                     ``ID`` reads 0x5058_0110
 ==================  ==========================================================
 
-1.2 Contents
+2.2 Contents
 ------------
 
 The RTL, scripts and stages of release 1.0 are unchanged in release 1.1,
@@ -68,19 +182,20 @@ File or folder                     Content
 ``eco/views/``                     text views of release 1.1
 =================================  ============================================================
 
-1.3 Views
+2.3 Views
 ---------
 
 The views of release 1.1 have the names and formats of release 1.0
-(section 2.2). ``make eco-handoff`` writes them into
+(section 3.2). ``make eco-handoff`` writes them into
 ``build/eco/handoff/``, and the text views are committed under
 ``eco/views/`` and held equal to the built ones by the ECO configuration's
 check ``rebuilt``. Their banner names ``make handoff``, since the same view
 scripts write the views of both releases. The abstract keeps the 2,171
 pins of release 1.0 and adds four obstruction rectangles. What changes for
-the chip top is given in the Pendant-XC Integration Notes, section 9.
+the chip top was given in the Pendant-XC Integration Notes, section 9, at
+tag ``v1.1``.
 
-1.4 Figures
+2.4 Figures
 -----------
 
 The main figures of run 0016 are listed in the table below, for the ECO
@@ -113,10 +228,10 @@ ECO                            89 cells added, 17 removed,     n/a
                                0 moved, 275 nets rerouted
 =============================  ==============================  ==============================
 
-1.5 Known Open Items
+2.5 Known Open Items
 --------------------
 
-The open items of release 1.0 (section 2.4) stand in release 1.1, apart
+The open items of release 1.0 (section 3.4) stand in release 1.1, apart
 from the hold figure, which the table below gives anew. It adds the
 items below it.
 
@@ -129,7 +244,7 @@ clear meeting a strobe event         the bench sets a clear against a strobe eve
 DRC of the ECO layout                the sign-off draw and seven draws of run 0014 reached all 12 windows that hold an added cell; the windows of the rerouted nets outside them were not listed
 ===================================  ============================================================
 
-2. Release 1.0
+3. Release 1.0
 ==============
 
 Release 1.0 of ``pendant_xc`` is the hardened 64-bit slice of the 16-lane
@@ -147,7 +262,7 @@ design description and the DRC window script a list of cells to place.
 Its layout is rebuilt unchanged by ``make signoff`` of release 1.1 (run
 0016).
 
-2.1 Contents
+3.1 Contents
 ------------
 
 The release holds the block's sources, its checks and its records, listed
@@ -170,7 +285,7 @@ Folder              Content
 ``runs/``           run records, their index and ``signoff.csv``
 ==================  ==========================================================
 
-2.2 Views
+3.2 Views
 ---------
 
 The chip top takes the views in the table below. The text views are
@@ -196,7 +311,7 @@ How the top reads the SDCs, the reserved M7 tracks, the clock insertion
 at each corner, the IR-drop share and the scan chains are given in the
 Pendant-XC Integration Notes.
 
-2.3 Figures
+3.3 Figures
 -----------
 
 The main figures of run 0013 are listed in the table below.
@@ -215,7 +330,7 @@ Frame latency                  69 cycles on each of the 16 lanes, on the final n
 Throughput                     1,024 Gb/s
 =============================  ==============================================
 
-2.4 Known Open Items
+3.4 Known Open Items
 --------------------
 
 The items that stay open in release 1.0 are listed in the table below.
@@ -237,7 +352,7 @@ sign-off command reports four checks as not applicable on this design:
 no antenna rules), ``levels`` (no macro is a hardened block with a GDS and
 no netlist) and ``faults`` (no fault is listed).
 
-3. Rebuilding
+4. Rebuilding
 =============
 
 Each release is rebuilt from its tag in a clone of the repository, with
@@ -272,3 +387,18 @@ repeated runs 0013 and 0014 on the same 12 threads, with the committed
 views of both. ``make eco-handoff`` alone gives the views of release 1.1
 in ``build/eco/handoff/`` once the ECO layout is built. Another thread
 count was not tried for either release and may route differently.
+
+Release 1.2:
+
+.. code-block:: text
+
+   git checkout v1.2
+   make signoff THREADS=12
+
+This builds the layout of release 1.2 from the RTL to GDS, writes the
+views, runs the own checks and runs the sign-off command whole, as for
+release 1.0. In run 0018 the layout took 1 h 49 min on 12 threads and the
+second ``make signoff`` 43 min, and the largest process reached 30.2 GB. That run
+was made in two steps in one build folder, ``make final`` and then
+``make signoff``, and was not repeated from a clean checkout, so whether
+it repeats the layout byte for byte was not shown.

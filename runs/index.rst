@@ -30,4 +30,5 @@ Run    Commit      Stage         WNS      TNS      Hold     Overflow  DRC    Are
 0015   a772c0d     ECO checkout  +112     0        +3.1     0         0      7,485      ``0015_release_1_1_clean_checkout.rst``
 0016   c4ca98f     release       +112     0        +3.1     0         0      7,485      ``0016_release_1_1.rst``
 0017   4f21e79     RTL checks    n/a      n/a      n/a      n/a       n/a    n/a        ``0017_release_1_1_hand_mutants.rst``
+0018   4d2de60     release       +141     0        +4.2     0         0      7,504      ``0018_release_1_2.rst``
 =====  ==========  ============  =======  =======  =======  ========  =====  =========  ===========================
