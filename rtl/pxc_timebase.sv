@@ -213,14 +213,21 @@ module pxc_timebase
   // The counter numbers the word that was at the pins two cycles earlier, so
   // slot 54 of period 255 here is LEAD cycles before slot 0 of period 0
   // reaches the pins. Both decodes act for the word in ING, which a relock
-  // numbers slot 0 of the next period, so neither holds in a relock cycle:
-  // a relock word at running slot 55 or earlier skips the decision point.
+  // numbers slot 0 of the next period: a relock word at running slot 55 or
+  // earlier (slot 54 or less here) skips the decision point, and one at
+  // running slot 56 or later comes after it.
+  logic relock_before_decision;
+
+  assign relock_before_decision = relock_now && (slot <= SLOT_BITS'(DECISION_SLOT));
+
   assign decision_point = locked && !relock_now && (period == LAST_PERIOD) &&
                           (slot == SLOT_BITS'(DECISION_SLOT));
 
   // One cycle earlier than the decision point, because a COMMIT checked
-  // against this flag reaches the swap logic one cycle after the check.
-  assign decision_near = locked && !relock_now && (period == LAST_PERIOD) &&
+  // against this flag reaches the swap logic one cycle after the check. It
+  // stays high in the cycle of a relock word that comes after the decision
+  // point, whose decision has been made.
+  assign decision_near = locked && !relock_before_decision && (period == LAST_PERIOD) &&
                          (slot >= SLOT_BITS'(DECISION_SLOT - 1));
 
   // --------------------------------------------------------------------------
