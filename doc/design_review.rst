@@ -20,7 +20,8 @@ added cases 24 to 31. Each of these findings was corrected in the
 Pendant-XC Implementation Plan or the Pendant-XC Interface Specification
 before the RTL was written, or is marked open. Case 32 is a fault of the
 release 1.1 RTL against the Interface Specification, section 4.3, mended in
-release 1.2.
+release 1.2, and case 33 a fault of that mend against the same section,
+mended in release 1.3.
 
 1. Findings
 ===========
@@ -279,9 +280,25 @@ The findings are listed in the table below. Bench runs are named by their
        ING, which still reads slot 54 in the relock cycle, so the block
        swaps a multiframe early.
      - serious
-     - Neither the decision point nor the lateness flag that ``COMMIT``
-       checks is decoded in a relock cycle, so they follow the new count.
+     - The decision point is not decoded in a relock cycle, so it follows
+       the new count.
      - bench run ``strobes`` (relock words at slots 54, 55 and 56 of period
        255, ``MULTIFRAME`` and the switched page checked in every frame of
-       two multiframes); no run issues a ``COMMIT`` in the relock cycle
-       itself, so the lateness flag's part is not exercised
+       two multiframes)
+   * - 33
+     - A ``COMMIT`` with ``AT`` naming the next multiframe, checked in the
+       cycle of a relock word at slot 56 to 63 of period 255, comes after
+       the decision point of that multiframe, but the lateness flag that
+       the check reads is cleared in every relock cycle, so the ``COMMIT``
+       is accepted instead of failing with ``PAST`` and swaps at the next
+       decision point.
+     - serious
+     - In a relock cycle the lateness flag is cleared only for a relock
+       word at slot 55 or earlier, which skips the decision point. For a
+       later relock word it stays high, so the ``COMMIT`` fails with
+       ``PAST``.
+     - bench run ``commit_window`` (32 ``COMMIT`` trials with ``AT``, each
+       issued in one of the four cycles from the one at which a relock
+       word at slot 56 to 63 of period 255 reaches the pins, each required
+       to fail with ``PAST``, with ``PENDING`` low and ``MULTIFRAME``
+       unchanged)

@@ -12,7 +12,7 @@ module pxc_tb_runs_control;
   initial begin
     wait (pxc_tb.started);
     case (run_name)
-      "commit_window": begin pxc_tb.claim(1_200_000); commit_window(); pxc_tb.finish_run(); end
+      "commit_window": begin pxc_tb.claim(1_900_000); commit_window(); pxc_tb.finish_run(); end
       "after_swap":    begin pxc_tb.claim(300_000);   after_swap();    pxc_tb.finish_run(); end
       default: ;
     endcase
@@ -264,7 +264,119 @@ module pxc_tb_runs_control;
     pxc_tb.port.read(ADDR_MULTIFRAME, value);
     expect_equal("MULTIFRAME swap field after COMMITs that failed", 32'(value[31:16]), 32'(pxc_tb.last_swap));
 
+    relock_past(threshold);
     commit_far_ahead();
+  endtask
+
+  // ==========================================================================
+  // COMMIT at a relock that comes after the decision point
+  // ==========================================================================
+
+  // Running slot of period 255 whose word is at the pins in the decision cycle
+  localparam int DECISION_PIN_SLOT = SLOTS - LEAD;
+  localparam int RELOCK_ISSUES     = 4;
+
+  // COMMIT with AT naming the next multiframe X, while in period 254 of
+  // X - 1 the strobes move late cycles late for good, so that the word at
+  // running slot late of period 255 relocks as slot 0 of period 0 of X. A
+  // request threshold cycles from a cycle is issued in that cycle (see
+  // commit_window), so the request is placed for the COMMIT to be issued
+  // issue cycles after the relock word reaches the pins, by a phase shift
+  // of the timebase first where the mgmt_clk grid needs one. With late 56
+  // or more the decision point of X has passed by then, so the COMMIT must
+  // fail with PAST, leave PENDING low and change nothing else.
+  task automatic relock_past_trial(input int late, input int issue, input int threshold, output bit placed);
+    logic [31:0] value;
+    logic [31:0] flags;
+    int          target;
+    int          grid;
+    int          shift;
+    int          relocks;
+    longint      candidate_word;
+    longint      relock_word;
+    longint      decision;
+    longint      request;
+    bit          ok;
+    string       what;
+
+    load_other_map();
+    target = pxc_tb.lanes.multiframe + 1;
+    if (pxc_tb.lanes.period >= PERIODS / 2) fail("bench: a relock PAST trial started late in its multiframe");
+    @(negedge pxc_tb.mgmt_clk);
+    grid = int'(now_cycle % 10);
+    relock_word = pxc_tb.lanes.predict_cycle(target - 1, PERIODS - 2, late) + SLOTS;
+    shift = int'(pxc_tb.lanes.floor_mod(relock_word + issue + threshold - grid, 10));
+    if (shift != 0) relock_earlier(shift);
+    if (pxc_tb.lanes.multiframe != target - 1) fail("bench: the phase shift moved the multiframe count");
+
+    candidate_word = pxc_tb.lanes.predict_cycle(target - 1, PERIODS - 2, late);
+    relock_word    = candidate_word + SLOTS;
+    decision       = pxc_tb.lanes.decision_cycle(target);
+    request        = relock_word + issue + threshold;
+    what = $sformatf("COMMIT AT multiframe %0d issued %0d cycles after a relock word at slot %0d of period 255",
+                     target, issue, late);
+    if (decision > relock_word) fail("bench: the relock word of a PAST trial comes before its decision point");
+
+    // Candidate from period 254 on; the relock word carries in_mfs too,
+    // because it becomes period 0
+    relocks = pxc_tb.lanes.relocks;
+    pxc_tb.lanes.wait_until(candidate_word - SLOTS + 4);
+    pxc_tb.lanes.frame_phase = pxc_tb.lanes.floor_mod(candidate_word, SLOTS);
+    pxc_tb.lanes.force_strobes(relock_word, 1'b1, 1'b1);
+
+    pxc_tb.align_request(request);
+    pxc_tb.port.raise(1'b1, ADDR_COMMAND, pxc_tb.port.command_word(OP_COMMIT, 1'b1, target));
+    placed = (pxc_tb.port.request_cycle == request);
+    if (!placed) begin
+      fail($sformatf("bench: %s requested at cycle %0d, not %0d", what, pxc_tb.port.request_cycle, request));
+    end
+    pxc_tb.port.wait_ack(value, ok);
+    pxc_tb.port.reg_req = 1'b0;
+    pxc_tb.port.wait_ack_low();
+
+    pxc_tb.lanes.wait_until(relock_word + 2 * SLOTS);
+    if (pxc_tb.lanes.relocks != relocks + 1 || pxc_tb.lanes.last_relock_cycle != relock_word) begin
+      fail($sformatf("bench: model did not relock at cycle %0d", relock_word));
+    end
+    expect_equal("model multiframe after the relock", 32'(pxc_tb.lanes.multiframe), 32'(target));
+
+    // PAST, nothing pending, the count in X and the swap field unchanged
+    pxc_tb.port.take_errors(flags);
+    expect_equal({what, ": ERROR"}, flags & ~STROBE_FLAGS, (32'h1 << ERR_PAST) | (32'h1 << ERR_RELOCKED));
+    pxc_tb.port.status(value);
+    expect_equal({"STATUS after ", what}, value & 32'h1F,
+                 (32'h1 << STATUS_LOCKED) | (32'(pxc_tb.active_bit) << STATUS_ACTIVE));
+    pxc_tb.port.read(ADDR_MULTIFRAME, value);
+    expect_equal({"MULTIFRAME after ", what}, value, {16'(pxc_tb.last_swap), 16'(target)});
+    note($sformatf("%s: %s", what, flags[ERR_PAST] ? "PAST" : "accepted"));
+  endtask
+
+  // Every relock word after the decision point, slot 56 to 63 of period
+  // 255, with the COMMIT issued in the cycle at which the relock word
+  // reaches the pins and in each of the next RELOCK_ISSUES - 1 cycles. The
+  // decision point of the next multiframe that follows a PAST trial is met
+  // by the next trial's relock word, so any swap after a trial's COMMIT
+  // would show in the data against the active page.
+  task automatic relock_past(input int threshold);
+    logic [31:0] value;
+    int          placed_trials = 0;
+    bit          placed;
+    for (int late = DECISION_PIN_SLOT; late < SLOTS; late++) begin
+      for (int issue = 0; issue < RELOCK_ISSUES; issue++) begin
+        relock_past_trial(late, issue, threshold, placed);
+        if (placed) placed_trials++;
+      end
+    end
+    note($sformatf("COMMIT AT issued at a relock after the decision point: %0d of %0d trials placed",
+                   placed_trials, (SLOTS - DECISION_PIN_SLOT) * RELOCK_ISSUES));
+    if (placed_trials != (SLOTS - DECISION_PIN_SLOT) * RELOCK_ISSUES) fail("bench: relock PAST trials not placed");
+
+    // The rest of this multiframe and the next decision point under the
+    // same page
+    pxc_tb.lanes.wait_until(pxc_tb.lanes.decision_cycle(pxc_tb.lanes.multiframe + 1) + 3 * SLOTS + LATENCY);
+    pxc_tb.port.status(value);
+    expect_equal("STATUS after the relock PAST trials", value & 32'h1F,
+                 (32'h1 << STATUS_LOCKED) | (32'(pxc_tb.active_bit) << STATUS_ACTIVE));
   endtask
 
   // ==========================================================================
