@@ -20,6 +20,20 @@ holds the review findings and the runs that cover them, `doc/bus_plan.rst`
 
 ## Status
 
+The sources on main hold a mend of the `COMMIT` lateness check at a
+relock (commit 648c89b, Design Review case 33): a `COMMIT` with `AT`
+naming the next multiframe, checked in the cycle of a relock word at slot
+56 to 63 of period 255, now fails with `PAST` (Pendant-XC Interface
+Specification, section 4.3). The bench run `commit_window` fails on the
+RTL before the mend and passes after it. Run 0019 laid these sources out
+anew, and the views under `views/` are those of that layout, but its
+`make signoff` failed in the sign-off command's `clocks` check: one
+register clock pin (`g_middle[8].u_middle.read_data[60]`) has 71.8 ps of
+slew at TT against the limit of 60 ps, in both modes. Every other check
+and every own check passed. This layout is therefore not a release, and
+`runs/signoff.csv` keeps the record of release 1.2. Release 1.2 below
+stays the last signed-off release, and its views are those at its tag.
+
 Release 1.2 is commit 4d2de60, tagged `v1.2`. It is a new layout of
 sources that hold the strobe flags and the revision field of release 1.1
 and mend the swap decision at a relock (Pendant-XC Interface
