@@ -43,9 +43,8 @@ Swap decision at a relock    a relock word that the running count numbers slot
                              point, and the swap takes place at the next one
                              (Pendant-XC Interface Specification, section 4.3);
                              release 1.1 still decided at slot 55
-``COMMIT`` lateness          the check of a ``COMMIT`` with ``AT`` against the
-                             decision point follows the new count in a relock
-                             cycle, as the decision does
+``COMMIT`` lateness          the lateness flag of a ``COMMIT`` with ``AT`` is
+                             cleared in every relock cycle (section 1.5)
 Timing models                three ``shift`` models (``pendant_xc_shift_ss.lib``,
                              ``_tt``, ``_ff``) with arcs on ``scan_in`` and
                              ``scan_out`` beside the three ``func`` models
@@ -115,7 +114,7 @@ memory timing and power              rest on the memories' typical-only views, s
 memory layout                        the memories are empty cells in the GDS, which the top's merge must accept or fill
 hold inside the block                +4.2 ps at FF on a memory's write data, to be confirmed in the top's flat timing
 shift timing behind clock gates      with ``scan_en`` held high the sign-off timer passes no rising edge through the kit's clock gate, so the 1,318 flip-flops behind the 19 gates are timed in ``shift`` only by the flow's report with the test pins free, at the 1 GHz period (``signoff/pending``)
-``COMMIT`` lateness at a relock      no bench run issues a ``COMMIT`` in the relock cycle itself, so that part of the mend is not exercised
+``COMMIT`` lateness at a relock      the lateness flag is cleared in every relock cycle, so a ``COMMIT`` with ``AT`` naming the next multiframe that is checked in the cycle of a relock word at slot 56 to 63 of period 255 is accepted and swaps one multiframe late, where the Interface Specification, section 4.3, has it fail with ``PAST``; the sources after release 1.2 mend it (run 0019), in a layout not yet signed off
 ``COMMIT`` just before a relock      a ``COMMIT`` with ``AT`` checked in the cycle before a relock word at slot 55 still fails with ``PAST``, since the relock is not yet known there
 release 1.1 and 1.2 alike in ``ID``  the revision field was not raised, so software cannot tell the two releases apart
 mutants in the strobe logic          14 hand mutants are all caught on the sources of release 1.2 (run 0018), but they do not cover every expression, no make target runs them, and which of the sign-off draw's mutants fall there was not listed

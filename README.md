@@ -112,8 +112,10 @@ the rest of the specification, as the release note gives. Open are DRC
 over the windows of the die that no draw has reached on this layout, the
 items in `signoff/pending`, the open items of the Integration Notes
 (section 8) and of the release note (section 1.5), among them a `COMMIT`
-in the relock cycle itself, which no bench run issues, and an `ID` that
-reads the same in releases 1.1 and 1.2. A clean-checkout `make signoff`
+with `AT` checked in the cycle of a relock word at slot 56 to 63 of
+period 255, which release 1.2 accepts instead of failing it with `PAST`
+(mended on main, not yet released), and an `ID` that reads the same in
+releases 1.1 and 1.2. A clean-checkout `make signoff`
 of the release commit was not run.
 
 ## RTL freeze
