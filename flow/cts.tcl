@@ -126,6 +126,62 @@ foreach entry $macro_buffers {
   }
   [$buffer findITerm A] connect $chosen
 }
+
+# ==========================================================================
+# Registers far from their leaf buffer
+# ==========================================================================
+
+# The builder's sink clustering can leave a register far from the leaf
+# buffer of its cluster. In run 0019 one flip-flop sat 67 um from its leaf
+# buffer, the next farthest 26 um, and that flip-flop's clock pin had
+# 71.8 ps of slew at TT once routed, against the sign-off limit of 60 ps.
+# A register farther than this from its leaf buffer moves to the nearest
+# leaf buffer of the same tree (the same gated or free clock net).
+set leaf_sink_distance 30.0
+
+proc pin_distance {a b} {
+  lassign [$a getAvgXY] found ax ay
+  lassign [$b getAvgXY] found bx by
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [expr {(abs($ax - $bx) + abs($ay - $by)) / double($dbu)}]
+}
+
+set leaf_drivers [dict create]
+foreach net [$block getNets] {
+  set driver [driver_of $net]
+  if {$driver ne "NULL" && [regexp {^clkbuf_leaf_\d+_(.+)$} [[$driver getInst] getName] -> tree]} {
+    dict lappend leaf_drivers $tree $driver
+  }
+}
+set moved_sinks {}
+dict for {tree drivers} $leaf_drivers {
+  foreach driver $drivers {
+    foreach iterm [[$driver getNet] getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set distance [pin_distance $driver $iterm]
+      if {$distance <= $leaf_sink_distance} continue
+      set best ""
+      foreach other $drivers {
+        if {$other eq $driver} continue
+        set found [pin_distance $other $iterm]
+        if {$best eq "" || $found < $best} {
+          set best $found
+          set chosen $other
+        }
+      }
+      if {$best eq "" || $best >= $distance} {
+        error "cts: no nearer leaf buffer for [[$iterm getInst] getName] ($distance um)"
+      }
+      lappend moved_sinks [list [[$iterm getInst] getName] [[$driver getInst] getName] $distance \
+                             [[$chosen getInst] getName] $best]
+      $iterm disconnect
+      $iterm connect [$chosen getNet]
+    }
+  }
+}
+foreach row $moved_sinks {
+  puts [format "cts: %s moved from %s (%.1f um) to %s (%.1f um)" {*}$row]
+}
 global_connect
 
 detailed_placement
@@ -196,6 +252,22 @@ foreach entry $macro_buffers {
   }
   puts $channel [format "%-34s %-18s %-28s %+8.1f %+8.1f" {*}$row]
 }
+puts $channel "\nRegisters moved to a nearer leaf buffer (farther than $leaf_sink_distance um from their own)"
+puts $channel [format "%-48s %-28s %8s %-28s %8s" register "leaf buffer" um "new leaf buffer" um]
+foreach row $moved_sinks {
+  puts $channel [format "%-48s %-28s %8.1f %-28s %8.1f" {*}$row]
+}
+set farthest 0.0
+dict for {tree drivers} $leaf_drivers {
+  foreach driver $drivers {
+    foreach iterm [[$driver getNet] getITerms] {
+      if {![$iterm isOutputSignal]} {
+        set farthest [expr {max($farthest, [pin_distance $driver $iterm])}]
+      }
+    }
+  }
+}
+puts $channel [format "Farthest register from its leaf buffer: %.1f um" $farthest]
 close $channel
 report_clock_skew >> $out_dir/cts.rpt
 report_checks -path_delay max -scenes ss -fields {slew cap fanout} -digits 1 >> $out_dir/cts.rpt
