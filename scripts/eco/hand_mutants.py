@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ==========================================================================
-# hand_mutants.py  Hand-written mutants of the release 1.1 logic
+# hand_mutants.py  Hand-written mutants of the logic of releases 1.1 to 1.3
 # ==========================================================================
 #
 # The sign-off mutant draw picks its mutants at random over the whole RTL,
@@ -94,6 +94,25 @@ MUTANTS = [
      "register_value = ID_VALUE;",
      "ID_VALUE", "(ID_VALUE - 32'h100)",
      "ID reads revision 0"),
+    # The swap decision and the COMMIT lateness flag at a relock (releases
+    # 1.2 and 1.3). The boundary's other side (slot < DECISION_SLOT, the
+    # flag kept high at a relock word at running slot 55) is not written:
+    # it makes a COMMIT checked in that relock cycle fail with PAST, and from
+    # the relock word on the count already names the multiframe that such a
+    # COMMIT names, so it models no fault that the Interface Specification
+    # (section 4.3) rules out.
+    ("decision_at_relock", "rtl/pxc_timebase.sv",
+     "assign decision_point = locked && !relock_now && (period == LAST_PERIOD) &&",
+     "locked && !relock_now", "locked",
+     "the swap decided in a relock cycle, as in release 1.1"),
+    ("late_every_relock", "rtl/pxc_timebase.sv",
+     "assign decision_near = locked && !relock_before_decision && (period == LAST_PERIOD) &&",
+     "!relock_before_decision", "!relock_now",
+     "the lateness flag cleared at every relock, as in release 1.2"),
+    ("late_boundary_high", "rtl/pxc_timebase.sv",
+     "assign relock_before_decision = relock_now && (slot <= SLOT_BITS'(DECISION_SLOT));",
+     "(slot <= SLOT_BITS'(DECISION_SLOT))", "(slot <= SLOT_BITS'(DECISION_SLOT + 1))",
+     "a relock word at running slot 56 clears the lateness flag"),
 ]
 
 NO_CHANGE = ("no_change", "rtl/pxc_register_block.sv",
