@@ -3,19 +3,19 @@ pendant_xc,bench_cycles,74184
 pendant_xc,bench_frame_latency_max_cycles,69
 pendant_xc,bench_frame_latency_spread_cycles,0
 pendant_xc,bench_throughput_gbps,1024
-pendant_xc,cell_area_um2,7503.71
+pendant_xc,cell_area_um2,7471.64
 pendant_xc,core_area_um2,30476.6
 pendant_xc,die_area_um2,32096.5
 pendant_xc,excepted_endpoints,340
 pendant_xc,exceptions,11
-pendant_xc,hold_slack_ns,0.004197
+pendant_xc,hold_slack_ns,0.005482
 pendant_xc,max_delays_ns,11
 pendant_xc,period_ns,1
-pendant_xc,power_mw,179.164
-pendant_xc,setup_slack_ns,0.140955
-pendant_xc,synth_cells,47848
+pendant_xc,power_mw,179.078
+pendant_xc,setup_slack_ns,0.13857
+pendant_xc,synth_cells,48057
 pendant_xc,timed_endpoints,31886
-pendant_xc,wire_length_um,841525
+pendant_xc,wire_length_um,842534
 pendant_xc_eco,bench_cycles,74184
 pendant_xc_eco,bench_frame_latency_max_cycles,69
 pendant_xc_eco,bench_frame_latency_spread_cycles,0
