@@ -15,10 +15,11 @@ sections 3 to 5 and 7 are from run 0012, which traced its final routed
 layout (``build/flow/final.odb``) with ``scripts/bus_plan.py``. Run 0013
 built the same layout from a clean checkout as release 1.0, and its trace
 and its lane latencies equal those of run 0012 line for line. The figures
-of section 6 are from run 0010. Release 1.2 is a new layout, traced in run
-0018 with the same 21 buses and the four station paths at d = 5 and 69
-cycles of latency on every lane. Its distances and lengths were not
-copied into this plan, which keeps those of release 1.0.
+of section 6 are from run 0010. Releases 1.2 and 1.3 are new layouts,
+traced by ``make signoff`` in runs 0018 and 0020 with the same 21 buses
+and the four station paths at d = 5, and 69 cycles of latency on every
+lane of the final netlist. Their distances and lengths were not copied
+into this plan, which keeps those of release 1.0.
 
 1. Buses
 ========

@@ -284,7 +284,8 @@ The findings are listed in the table below. Bench runs are named by their
        the new count.
      - bench run ``strobes`` (relock words at slots 54, 55 and 56 of period
        255, ``MULTIFRAME`` and the switched page checked in every frame of
-       two multiframes)
+       two multiframes); hand mutant ``decision_at_relock``, caught by that
+       run (run 0020)
    * - 33
      - A ``COMMIT`` with ``AT`` naming the next multiframe, checked in the
        cycle of a relock word at slot 56 to 63 of period 255, comes after
@@ -301,4 +302,5 @@ The findings are listed in the table below. Bench runs are named by their
        issued in one of the four cycles from the one at which a relock
        word at slot 56 to 63 of period 255 reaches the pins, each required
        to fail with ``PAST``, with ``PENDING`` low and ``MULTIFRAME``
-       unchanged)
+       unchanged); hand mutants ``late_every_relock`` and
+       ``late_boundary_high``, caught by that run (run 0020)

@@ -8,8 +8,8 @@ Pendant-XC Integration Notes
 
 ``pendant_xc`` is delivered as a hardened block with the views listed below.
 The chip top places two of them, one for each 64-bit half of the port word.
-Sections 1 to 8 give release 1.2, and every figure in them comes from its
-final layout, built and signed off in run 0018. Section 9 gives what
+Sections 1 to 8 give release 1.3, and every figure in them comes from its
+final layout, built and signed off in run 0020. Section 9 gives what
 changes against the earlier releases.
 
 1. Views
@@ -93,7 +93,7 @@ reserved tracks                 1,312
 ========
 
 ``VDD`` and ``VSS`` are pins on M9, 23 shapes each. On the testbench
-workload the block draws 179.2 mW at TT, of which 152.4 mW is memory power.
+workload the block draws 179.1 mW at TT, of which 152.4 mW is memory power.
 Its own static drop, fed at those pins, is 1.59% on ``VDD`` and 1.41% on
 ``VSS``. The top's grid down to the pins must stay within the rest of the
 2.5% budget, 0.91% on ``VDD`` and 1.09% on ``VSS``.
@@ -104,25 +104,25 @@ Its own static drop, fed at those pins, is 1.59% on ``VDD`` and 1.41% on
 The clock insertion delay inside the block is listed in the table below,
 as the mean arrival at the registers' clock pins in ps. The mappers' and
 deframers' clocks must match it at each corner. The port registers lie
-within 12.5 ps of the mean at SS.
+within 15.2 ps of the mean at SS.
 
 ==========  ========  ========  ========
 Clock       SS        TT        FF
 ==========  ========  ========  ========
-clk         348.4     253.2     199.7
-mgmt_clk    155.9     112.1     88.0
+clk         330.4     240.2     189.5
+mgmt_clk    155.7     112.1     88.3
 ==========  ========  ========  ========
 
 The specification's port budgets (450 ps in, 500 ps out, 4 ns on the
 register port) are counted from the mean arrival at the registers, not from
 the clock pin, so the top must balance the mappers' and deframers' clocks to
 the block's insertion delay. The timing models state the same in terms of
-the pin. At SS, ``in_data`` needs 135 ps of hold on average (217 ps at the
-worst bit) and allows data up to 64 ps after the edge at ``clk`` on
-average (26 ps at the worst bit), and ``out_data`` follows ``clk`` by
-483 ps on average into 15 fF (562 ps at the worst bit).
+the pin. At SS, ``in_data`` needs 147 ps of hold on average (198 ps at the
+worst bit) and allows data up to 87 ps after the edge at ``clk`` on
+average (17 ps at the worst bit), and ``out_data`` follows ``clk`` by
+458 ps on average into 15 fF (528 ps at the worst bit).
 
-The worst hold slack inside the block is +4.2 ps at FF, on a memory's
+The worst hold slack inside the block is +5.5 ps at FF, on a memory's
 write data. The top should time the block flat, with the hand-off netlist
 and SPEF, where its own wires and drivers at the ports can take a few ps
 of that.
@@ -154,9 +154,9 @@ Chains     Clock       Length    Output
 
 ``scan_out`` is held low outside scan mode. The ``shift`` models give
 the scan ports' timing against the clock pin. At SS, ``scan_in`` needs up to
-52 ps of setup and 227 ps of hold, and ``scan_out`` follows the clock by
-355 to 721 ps into 5 fF. At FF the figures are 6 ps, 139 ps and 184 to
-414 ps. Chains 0 to 14 are timed against ``clk`` and chain 15 against
+51 ps of setup and 205 ps of hold, and ``scan_out`` follows the clock by
+360 to 682 ps into 5 fF. At FF the figures are 5 ps, 135 ps and 190 to
+387 ps. Chains 0 to 14 are timed against ``clk`` and chain 15 against
 ``mgmt_clk``. The top can time shift with these models, or flat with the
 netlist, the SPEF and ``pendant_xc_shift.sdc``.
 
@@ -169,8 +169,8 @@ Their cell delays take a 10% derate in place of the 5% of the standard
 cells, and their data and address pins need 50 ps of hold at every corner.
 No memory pin is a port of the block, so the top sees the memory paths only
 through the block's own slack. Every figure that rests on a memory path is
-therefore an estimate: the setup slack into the memories (at least 393 ps at SS)
-and out of them (at least 489 ps), the memory clocks' place in the tree, and
+therefore an estimate: the setup slack into the memories (at least 404 ps at SS)
+and out of them (at least 536 ps), the memory clocks' place in the tree, and
 152.4 mW of the block's power. The memories have no layout, and the
 layout checks treat them as their abstracts.
 
@@ -182,11 +182,11 @@ The items that stay open at this layout are listed in the table below.
 ===================================  ============================================================
 Item                                 Reason
 ===================================  ============================================================
-DRC over the whole die               the deck runs on 68 of the die's 338 windows in each sign-off run, and the nine draws of run 0018 have reached 205 windows of this layout
+DRC over the whole die               the deck runs on 68 of the die's 338 windows in each sign-off run, and the eight draws of run 0020 have reached 196 windows of this layout, all clean
 memory timing and power              rest on the memories' typical-only views (section 7)
 memory layout                        the memories are empty cells in the GDS, which the top's merge must accept or fill
-hold inside the block                +4.2 ps at FF, to be confirmed in the top's flat timing (section 5)
-shift timing behind clock gates      with ``scan_en`` held high the sign-off timer passes no rising edge through the kit's clock gate, so the 1,318 flip-flops behind the 19 gates are timed in ``shift`` only by the flow's report with the test pins free, at the 1 GHz period
+hold inside the block                +5.5 ps at FF, to be confirmed in the top's flat timing (section 5)
+``COMMIT`` in a relock cycle         a ``COMMIT`` with ``AT`` naming the next multiframe that is checked in the cycle of a relock word at slot 55 or earlier of period 255 is accepted and swaps at the next decision point, where the Interface Specification (section 4.3) gives ``PAST``
 control mutants 98, 104, 105, 108    they change no value that a consumer samples, so no test at the pins sees them (run 0005)
 review-draw mutants 4 and 21         reasoned invisible at the pins (run 0011)
 ===================================  ============================================================
@@ -194,27 +194,29 @@ review-draw mutants 4 and 21         reasoned invisible at the pins (run 0011)
 9. Earlier Releases
 ===================
 
-Release 1.2 is a new layout, so every figure above differs from those of
-releases 1.0 and 1.1 (runs 0013 and 0016), whose views stay committed
-under ``views/`` at tag ``v1.0`` and under ``eco/views/``. What changes for
-the chip top against release 1.1 is listed in the table below.
+Release 1.3 is a new layout, so every figure above differs from those of
+releases 1.0 to 1.2 (runs 0013, 0016 and 0018), whose views stay
+committed at tags ``v1.0``, ``v1.1`` (under ``eco/views/``) and ``v1.2``.
+What changes for the chip top against release 1.2 is listed in the table
+below.
 
 =====================  ======================================================
-View or figure         Release 1.2 against 1.1
+View or figure         Release 1.3 against 1.2
 =====================  ======================================================
-Behaviour              a relock word at slot 55 or earlier of period 255
-                       skips the swap decision, which release 1.1 took
-                       (Pendant-XC Interface Specification, section 4.3)
+Behaviour              a ``COMMIT`` with ``AT`` naming the next multiframe
+                       that the block checks in the cycle of a relock word
+                       at slot 56 to 63 of period 255 fails with ``PAST``,
+                       which release 1.2 accepted and swapped one multiframe
+                       late (Pendant-XC Interface Specification, section 4.3)
 Outline and pins       unchanged, 2,171 pins on the same edges and layers
 Abstract               new obstructions, from the new layout
-Timing models          new values from the new layout, and three ``shift``
-                       models beside the three ``func`` models
+Timing models          new values from the new layout, the same six models
 SDCs                   the same budgets, written against the reference
                        registers of the new layout
-Scan chains            the odd chains 1 to 13 and chain 14 have 431 flops
-                       and return their pattern inverted
+Clock insertion        about 18 ps less on ``clk`` at SS (section 5)
+Scan chains            the same lengths and polarities (section 6)
 =====================  ======================================================
 
-``ID`` reads 0x5058_0110 in both releases, so software cannot tell release
-1.2 from 1.1 by its registers. It must treat bits 9 and 10 of ``ERROR`` as
-reserved on revision 0 (release 1.0).
+``ID`` reads 0x5058_0110 in releases 1.1, 1.2 and 1.3, so software cannot
+tell them apart by their registers. It must treat bits 9 and 10 of
+``ERROR`` as reserved on revision 0 (release 1.0).

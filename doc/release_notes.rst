@@ -1,19 +1,140 @@
 .. ============================================================================
-.. release_notes.rst : contents and rebuild of releases 1.0 to 1.2
+.. release_notes.rst : contents and rebuild of releases 1.0 to 1.3
 .. ============================================================================
 
 ==============================
 Pendant-XC Release Notes
 ==============================
 
-Three releases of ``pendant_xc`` stand. Release 1.0 is the hardened block
+Four releases of ``pendant_xc`` stand. Release 1.0 is the hardened block
 as first signed off. Release 1.1 is an ECO on the layout of release 1.0
 that adds the strobe flags and the revision field. Release 1.2 is a new
 layout of sources that hold the change of release 1.1 and mend the swap
-decision at a relock. Section 1 gives release 1.2, section 2 release 1.1,
-section 3 release 1.0 and section 4 how to rebuild each of them.
+decision at a relock. Release 1.3 is a new layout that mends the
+``COMMIT`` lateness check at a relock. Section 1 gives release 1.3,
+section 2 release 1.2, section 3 release 1.1, section 4 release 1.0 and
+section 5 how to rebuild each of them.
 
-1. Release 1.2
+1. Release 1.3
+==============
+
+Release 1.3 is built from commit 40f63bb (tag ``v1.3``). Run 0020 built
+its layout with ``make final THREADS=12`` and signed it off with ``make
+signoff THREADS=12 SIGNOFF_FLAGS=--record`` in the same build folder,
+after ``make views`` and the commit of the new views. The sign-off
+command ended in SIGNOFF PASS (29 passed) in both modes at SS, TT and
+FF, every own check passed with its failing case, and ``make signoff``
+ended with exit status 0 in 47 minutes. That run read ``signoff/pending``
+with the row ``pendant_xc:slack`` still in it; the command reported that
+nothing failed under the row, and the release commit removes it. The release bars (``signoff run signoff/pendant_xc.toml --release``) ended
+in SIGNOFF PASS on the release commit and that layout (30 passed,
+``record`` 19 of 19 among them). The
+layout's inputs (RTL, design description, flow scripts, settings and
+constraints) equal those of the release commit by their content stamps.
+A ``make signoff`` of the release commit from a clean checkout was not
+run.
+
+1.1 Change
+----------
+
+The changes are listed in the table below. The register map and ``ID``
+are those of release 1.1, so ``ID`` reads 0x5058_0110 in releases 1.1,
+1.2 and 1.3.
+
+===========================  ===================================================
+Item                         Release 1.3
+===========================  ===================================================
+``COMMIT`` lateness          the lateness flag of a ``COMMIT`` with ``AT`` is
+                             cleared in a relock cycle only for a relock word
+                             at running slot 55 or earlier of period 255, which
+                             skips the decision point; a ``COMMIT`` naming the
+                             next multiframe that is checked in the cycle of a
+                             relock word at slot 56 to 63 now fails with
+                             ``PAST`` (Pendant-XC Interface Specification,
+                             section 4.3, and Design Review case 33), where
+                             release 1.2 accepted it and swapped one multiframe
+                             late
+Swap decision at a relock    as in release 1.2
+Clock tree                   a register farther than 30 um from the leaf
+                             buffer that the tree builder gave it hangs on the
+                             nearest leaf buffer of the same tree; the tree
+                             report lists the moves and the farthest register
+===========================  ===================================================
+
+1.2 Contents
+------------
+
+The contents are those of release 1.2 (section 2.2). The testbench's
+``commit_window`` run ends with 32 trials of a ``COMMIT`` with ``AT`` at
+relock words at slots 56 to 63 of period 255, and the hand-mutant script
+(``scripts/eco/hand_mutants.py``) holds 17 mutants, three of them of the
+relock logic. The clock-tree stage (``flow/cts.tcl``) moves far registers
+to a nearer leaf buffer of their tree and lists them in ``cts.rpt``. The
+row ``pendant_xc:slack`` is gone from ``signoff/pending``, since the
+sign-off command now times the flip-flops behind the clock gates in
+``shift``.
+
+1.3 Views
+---------
+
+The views of release 1.3 have the names and formats of release 1.2
+(section 2.3), written anew from the new layout and committed under
+``views/``. The abstract keeps the 2,171 pins of releases 1.0 to 1.2 on
+the same shapes.
+
+1.4 Figures
+-----------
+
+The main figures of run 0020 are listed in the table below, beside those of
+release 1.2 from run 0018. The slack figures are the sign-off command's.
+
+=============================  ==============================  ==============================
+Figure                         Release 1.3 (run 0020)          Release 1.2 (run 0018)
+=============================  ==============================  ==============================
+Setup slack, func              +138.6 ps at SS, +315.1 at TT,  +141.0 ps at SS, +300.0 at TT,
+                               +359.0 at FF                    +344.8 at FF
+Hold slack                     +18.6 ps at SS, +11.8 at TT,    +23.9 ps at SS, +12.9 at TT,
+                               +5.5 at FF                      +4.2 at FF
+Clock-pin slew at TT           32.2 ps                         not recorded here
+Cells                          48,057 synthesized, 52,770      47,848 synthesized, 52,946
+                               routed, 970 hold buffers        routed, 1,482 hold
+Cell area                      7,471.6 um2                     7,503.7 um2
+Die                            251.856 x 127.44 um,            251.856 x 127.44 um,
+                               32,097 um2                      32,097 um2
+Power on the workload          179.1 mW                        179.2 mW
+Static IR drop                 1.59% VDD, 1.41% VSS            1.59% VDD, 1.41% VSS
+Frame latency                  69 cycles on each lane          69 cycles on each lane
+Throughput                     1,024 Gb/s                      1,024 Gb/s
+Mutants caught                 30 of 30, 16 of 20, and 17 of   30 of 30, 16 of 20, and 14 of
+                               17 by hand                      14 by hand
+=============================  ==============================  ==============================
+
+The hold count of release 1.3 is the final report's count of hold
+buffers; that of release 1.2 is the figure given at its release, and
+whether the two were counted the same way was not checked.
+
+1.5 Known Open Items
+--------------------
+
+The open items of release 1.3 are listed in the table below.
+
+===================================  ============================================================
+Item                                 Reason
+===================================  ============================================================
+DRC over the whole die               each sign-off run checks 68 of the die's 338 windows, and eight draws on this layout (run 0020) have reached 196 of them, all clean
+memory timing and power              rest on the memories' typical-only views, so they are estimates
+memory layout                        the memories are empty cells in the GDS, which the top's merge must accept or fill
+hold inside the block                +5.5 ps at FF on a memory's write data, to be confirmed in the top's flat timing
+``COMMIT`` in a relock cycle         a ``COMMIT`` with ``AT`` naming the next multiframe that is checked in the cycle of a relock word at slot 55 or earlier of period 255 is accepted, since the register block's distance test reads the count one station after ING, and swaps at the next decision point; from the relock word on the count already names that multiframe, so section 4.3 of the Interface Specification gives ``PAST``
+``COMMIT`` just before a relock      a ``COMMIT`` with ``AT`` checked in the cycle before a relock word at slot 55 still fails with ``PAST``, since the relock is not yet known there
+releases 1.1 to 1.3 alike in ``ID``  the revision field was not raised, so software cannot tell the three releases apart
+hand mutants                         17 hand mutants are all caught (run 0020), but they do not cover every expression, no make target runs them, and which of the sign-off draw's mutants fall in that logic was not listed
+clear meeting a strobe event         the bench sets a clear against a strobe event only with its own timing of a register write
+control mutants 98, 104, 105, 108    they change no value that a consumer samples, so no test at the pins sees them
+review-draw mutants 4 and 21         reasoned invisible at the pins
+===================================  ============================================================
+
+2. Release 1.2
 ==============
 
 Release 1.2 is built from commit 4d2de60 (tag ``v1.2``). Run 0018 built
@@ -29,7 +150,7 @@ constraints) equal those of the release commit by their content stamps.
 A ``make signoff`` of the release commit from a clean checkout was not
 run.
 
-1.1 Change
+2.1 Change
 ----------
 
 The changes are listed in the table below. The register map and ``ID``
@@ -44,7 +165,7 @@ Swap decision at a relock    a relock word that the running count numbers slot
                              (Pendant-XC Interface Specification, section 4.3);
                              release 1.1 still decided at slot 55
 ``COMMIT`` lateness          the lateness flag of a ``COMMIT`` with ``AT`` is
-                             cleared in every relock cycle (section 1.5)
+                             cleared in every relock cycle (section 2.5)
 Timing models                three ``shift`` models (``pendant_xc_shift_ss.lib``,
                              ``_tt``, ``_ff``) with arcs on ``scan_in`` and
                              ``scan_out`` beside the three ``func`` models
@@ -52,7 +173,7 @@ Four-state check             the compile fails when iverilog fails, instead of
                              leaving an older binary to pass
 ===========================  ===================================================
 
-1.2 Contents
+2.2 Contents
 ------------
 
 The sources of release 1.2 hold the patches of release 1.1, so ``rtl/``,
@@ -64,18 +185,18 @@ period 255. The ECO of release 1.1 (``eco/``, ``scripts/eco/``,
 ``signoff/pendant_xc_eco.toml``, ``eco/views/``) stays in the tree outside
 the build and CI, and runs at commit 9e61284.
 
-1.3 Views
+2.3 Views
 ---------
 
 The views of release 1.2 have the names and formats of release 1.0
-(section 3.2), and add ``pendant_xc_shift_ss.lib``, ``pendant_xc_shift_tt.lib``
+(section 4.2), and add ``pendant_xc_shift_ss.lib``, ``pendant_xc_shift_tt.lib``
 and ``pendant_xc_shift_ff.lib``, committed under ``views/`` beside the
 others and held equal to the built ones by the check ``rebuilt``. The
 abstract keeps the 2,171 pins of releases 1.0 and 1.1 on the same
 shapes. How the chip top reads the models is given in the Pendant-XC
 Integration Notes, sections 5 and 6.
 
-1.4 Figures
+2.4 Figures
 -----------
 
 The main figures of run 0018 are listed in the table below, beside those of
@@ -101,7 +222,7 @@ Mutants caught                 30 of 30, 16 of 20              30 of 30, 16 of 2
                                                                14 by hand (run 0017)
 =============================  ==============================  ==============================
 
-1.5 Known Open Items
+2.5 Known Open Items
 --------------------
 
 The open items of release 1.2 are listed in the table below.
@@ -114,7 +235,7 @@ memory timing and power              rest on the memories' typical-only views, s
 memory layout                        the memories are empty cells in the GDS, which the top's merge must accept or fill
 hold inside the block                +4.2 ps at FF on a memory's write data, to be confirmed in the top's flat timing
 shift timing behind clock gates      with ``scan_en`` held high the sign-off timer passes no rising edge through the kit's clock gate, so the 1,318 flip-flops behind the 19 gates are timed in ``shift`` only by the flow's report with the test pins free, at the 1 GHz period (``signoff/pending``)
-``COMMIT`` lateness at a relock      the lateness flag is cleared in every relock cycle, so a ``COMMIT`` with ``AT`` naming the next multiframe that is checked in the cycle of a relock word at slot 56 to 63 of period 255 is accepted and swaps one multiframe late, where the Interface Specification, section 4.3, has it fail with ``PAST``; the sources after release 1.2 mend it (run 0019), in a layout not yet signed off
+``COMMIT`` lateness at a relock      the lateness flag is cleared in every relock cycle, so a ``COMMIT`` with ``AT`` naming the next multiframe that is checked in the cycle of a relock word at slot 56 to 63 of period 255 is accepted and swaps one multiframe late, where the Interface Specification, section 4.3, has it fail with ``PAST``; release 1.3 mends it (section 1)
 ``COMMIT`` just before a relock      a ``COMMIT`` with ``AT`` checked in the cycle before a relock word at slot 55 still fails with ``PAST``, since the relock is not yet known there
 release 1.1 and 1.2 alike in ``ID``  the revision field was not raised, so software cannot tell the two releases apart
 mutants in the strobe logic          14 hand mutants are all caught on the sources of release 1.2 (run 0018), but they do not cover every expression, no make target runs them, and which of the sign-off draw's mutants fall there was not listed
@@ -123,7 +244,7 @@ control mutants 98, 104, 105, 108    they change no value that a consumer sample
 review-draw mutants 4 and 21         reasoned invisible at the pins
 ===================================  ============================================================
 
-2. Release 1.1
+3. Release 1.1
 ==============
 
 Release 1.1 is built from commit c4ca98f (tag ``v1.1``). Run 0016 built
@@ -141,7 +262,7 @@ make targets (run 0017), which ``make signoff`` does not run. Up to commit
 9e61284 they change no source, patch, flow script, constraint, view or
 configuration, and the ECO's make targets run at that commit.
 
-2.1 Change
+3.1 Change
 ----------
 
 The change is given in the Pendant-XC Interface Specification, sections
@@ -161,7 +282,7 @@ Both flags          sticky, cleared by writing 1; an event in the clearing
                     ``ID`` reads 0x5058_0110
 ==================  ==========================================================
 
-2.2 Contents
+3.2 Contents
 ------------
 
 The RTL, scripts and stages of release 1.0 are unchanged in release 1.1,
@@ -181,11 +302,11 @@ File or folder                     Content
 ``eco/views/``                     text views of release 1.1
 =================================  ============================================================
 
-2.3 Views
+3.3 Views
 ---------
 
 The views of release 1.1 have the names and formats of release 1.0
-(section 3.2). ``make eco-handoff`` writes them into
+(section 4.2). ``make eco-handoff`` writes them into
 ``build/eco/handoff/``, and the text views are committed under
 ``eco/views/`` and held equal to the built ones by the ECO configuration's
 check ``rebuilt``. Their banner names ``make handoff``, since the same view
@@ -194,7 +315,7 @@ pins of release 1.0 and adds four obstruction rectangles. What changes for
 the chip top was given in the Pendant-XC Integration Notes, section 9, at
 tag ``v1.1``.
 
-2.4 Figures
+3.4 Figures
 -----------
 
 The main figures of run 0016 are listed in the table below, for the ECO
@@ -227,10 +348,10 @@ ECO                            89 cells added, 17 removed,     n/a
                                0 moved, 275 nets rerouted
 =============================  ==============================  ==============================
 
-2.5 Known Open Items
+3.5 Known Open Items
 --------------------
 
-The open items of release 1.0 (section 3.4) stand in release 1.1, apart
+The open items of release 1.0 (section 4.4) stand in release 1.1, apart
 from the hold figure, which the table below gives anew. It adds the
 items below it.
 
@@ -243,7 +364,7 @@ clear meeting a strobe event         the bench sets a clear against a strobe eve
 DRC of the ECO layout                the sign-off draw and seven draws of run 0014 reached all 12 windows that hold an added cell; the windows of the rerouted nets outside them were not listed
 ===================================  ============================================================
 
-3. Release 1.0
+4. Release 1.0
 ==============
 
 Release 1.0 of ``pendant_xc`` is the hardened 64-bit slice of the 16-lane
@@ -261,7 +382,7 @@ design description and the DRC window script a list of cells to place.
 Its layout is rebuilt unchanged by ``make signoff`` of release 1.1 (run
 0016).
 
-3.1 Contents
+4.1 Contents
 ------------
 
 The release holds the block's sources, its checks and its records, listed
@@ -284,7 +405,7 @@ Folder              Content
 ``runs/``           run records, their index and ``signoff.csv``
 ==================  ==========================================================
 
-3.2 Views
+4.2 Views
 ---------
 
 The chip top takes the views in the table below. The text views are
@@ -310,7 +431,7 @@ How the top reads the SDCs, the reserved M7 tracks, the clock insertion
 at each corner, the IR-drop share and the scan chains are given in the
 Pendant-XC Integration Notes.
 
-3.3 Figures
+4.3 Figures
 -----------
 
 The main figures of run 0013 are listed in the table below.
@@ -329,7 +450,7 @@ Frame latency                  69 cycles on each of the 16 lanes, on the final n
 Throughput                     1,024 Gb/s
 =============================  ==============================================
 
-3.4 Known Open Items
+4.4 Known Open Items
 --------------------
 
 The items that stay open in release 1.0 are listed in the table below.
@@ -351,7 +472,7 @@ sign-off command reports four checks as not applicable on this design:
 no antenna rules), ``levels`` (no macro is a hardened block with a GDS and
 no netlist) and ``faults`` (no fault is listed).
 
-4. Rebuilding
+5. Rebuilding
 =============
 
 Each release is rebuilt from its tag in a clone of the repository, with
@@ -401,3 +522,19 @@ second ``make signoff`` 43 min, and the largest process reached 30.2 GB. That ru
 was made in two steps in one build folder, ``make final`` and then
 ``make signoff``, and was not repeated from a clean checkout, so whether
 it repeats the layout byte for byte was not shown.
+
+Release 1.3:
+
+.. code-block:: text
+
+   git checkout v1.3
+   make signoff THREADS=12
+
+This builds the layout of release 1.3 from the RTL to GDS, writes the
+views, runs the own checks and runs the sign-off command whole, as for
+release 1.2. In run 0020 the layout took 2 h 3 min on 12 threads and
+``make signoff`` 47 min after ``make views``, and the largest process
+reached 29.7 GB. That run was made in steps in one build folder (``make
+final``, ``make views``, the commit of the views, ``make signoff``) and
+was not repeated from a clean checkout, so whether it repeats the layout
+byte for byte was not shown.

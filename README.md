@@ -10,7 +10,7 @@ every word to any egress lane and slot under a connection map held in two
 the pages swap at a multiframe boundary with no word lost or duplicated. A
 request/acknowledge register port on a 100 MHz management clock controls it.
 
-![Routed layout of release 1.2](runs/routed_0018.png)
+![Routed layout of release 1.3](runs/routed_0020.png)
 
 The block is specified in `doc/plan.rst` (Pendant-XC Implementation Plan) and
 `doc/interface.rst` (Pendant-XC Interface Specification). `doc/design_review.rst`
@@ -20,79 +20,72 @@ holds the review findings and the runs that cover them, `doc/bus_plan.rst`
 
 ## Status
 
-The sources on main hold a mend of the `COMMIT` lateness check at a
-relock (commit 648c89b, Design Review case 33): a `COMMIT` with `AT`
-naming the next multiframe, checked in the cycle of a relock word at slot
-56 to 63 of period 255, now fails with `PAST` (Pendant-XC Interface
-Specification, section 4.3). The bench run `commit_window` fails on the
-RTL before the mend and passes after it. Run 0019 laid these sources out
-anew, and the views under `views/` are those of that layout, but its
-`make signoff` failed in the sign-off command's `clocks` check: one
-register clock pin (`g_middle[8].u_middle.read_data[60]`) has 71.8 ps of
-slew at TT against the limit of 60 ps, in both modes. Every other check
-and every own check passed. This layout is therefore not a release, and
-`runs/signoff.csv` keeps the record of release 1.2. Release 1.2 below
-stays the last signed-off release, and its views are those at its tag.
-
-Release 1.2 is commit 4d2de60, tagged `v1.2`. It is a new layout of
-sources that hold the strobe flags and the revision field of release 1.1
-and mend the swap decision at a relock (Pendant-XC Interface
-Specification, section 4.3, and Design Review case 32). It adds timing
-models of the `shift` mode and a four-state check that fails when its
-compile fails. Run 0018 built the layout with `make final THREADS=12` and
-signed it off with `make signoff THREADS=12` in the same build folder.
-The first `make signoff` failed only on `rebuilt`, since the new views
-were not yet committed. After `make views` and their commit, a second
-`make signoff THREADS=12` on the same build ended with exit status 0 in
-43 minutes: the sign-off command gave SIGNOFF PASS (30 passed, `rebuilt`
-9 of 9 and `record` 19 of 19 among them) in both modes at SS, TT and FF,
-and every own check passed with its failing case. The views built equal
-those committed under `views/`. A `make signoff` of the release commit
-from a clean checkout was not run. The commits after 4d2de60 add the run
-record, this status, the release note and the run names in the documents,
-and change no source, constraint, flow script, view or configuration.
-Releases 1.0 (tag `v1.0`, run 0013) and 1.1 (tag `v1.1`, run 0016) stand
-as the release note (`doc/release_notes.rst`) gives them. The figures
-below are those of release 1.2, from the runs named beside them.
+Release 1.3 is commit 40f63bb, tagged `v1.3`. It is a new layout of
+sources that mend the `COMMIT` lateness check at a relock (commit 648c89b,
+Design Review case 33): a `COMMIT` with `AT` naming the next multiframe,
+checked in the cycle of a relock word at slot 56 to 63 of period 255, now
+fails with `PAST` (Pendant-XC Interface Specification, section 4.3), where
+release 1.2 accepted it and swapped one multiframe late. The bench run
+`commit_window` fails on the RTL before the mend and passes after it. The
+clock-tree stage now moves a register that lies farther than 30 um from
+its leaf buffer to the nearest leaf buffer of the same tree (commit
+3115b86): run 0019, the first layout of the mend, failed sign-off on one
+such register's clock-pin slew (71.8 ps at TT, limit 60 ps). Run 0020
+built the layout with `make final THREADS=12` (2 h 3 min), wrote the views
+with `make views`, and after their commit signed it off with `make signoff
+THREADS=12 SIGNOFF_FLAGS=--record` in the same build folder. It ended with
+exit status 0 in 47 minutes: the sign-off command gave SIGNOFF PASS (29
+passed) in both modes at SS, TT and FF, with the worst register clock-pin
+slew at 32.2 ps at TT, and every own check passed with its failing case.
+The release bars, `signoff run signoff/pendant_xc.toml --release`, run on
+the release commit and that build, ended in SIGNOFF PASS (30 passed). A
+`make signoff` of the release commit from a clean checkout was not run.
+The commits after 40f63bb add the run record, this status, the release
+note and the run names in the documents, and change no source, constraint,
+flow script, view or configuration. Releases 1.0 (tag `v1.0`, run 0013),
+1.1 (tag `v1.1`, run 0016) and 1.2 (tag `v1.2`, run 0018) stand as the
+release note (`doc/release_notes.rst`) gives them. The figures below are
+those of release 1.3, from the runs named beside them.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.0 GHz, setup slack >= 0 | +141.0 ps in `func`, extracted; +2.5 ps with the test pins free | run 0018 |
-| Hold at SS and FF | >= 0 | +23.9 ps at SS, +4.2 ps at FF | run 0018 |
-| Port budgets | 450 ps in, 500 ps out, 4 ns register port | met; port registers within 12.5 ps of the mean clock arrival (own limit 30 ps) | run 0018 |
-| Throughput | 1,024 Gb/s | 1,024 Gb/s | run 0018, bench `workload` |
-| Frame latency | 64 + at most 11 cycles, equal on all lanes | 69 cycles on each of the 16 lanes, spread 0, on the RTL and on the final netlist | run 0018, bench `workload`, `make latency-final` |
+| Core clock at SS, 0.63 V, 100 C | 1.0 GHz, setup slack >= 0 | +138.6 ps in `func`, extracted, the same with the test pins free | run 0020 |
+| Hold at SS and FF | >= 0 | +18.6 ps at SS, +5.5 ps at FF | run 0020 |
+| Port budgets | 450 ps in, 500 ps out, 4 ns register port | met; port registers within 15.2 ps of the mean clock arrival (own limit 30 ps) | run 0020 |
+| Clock-pin slew | at most 60 ps | 32.2 ps at TT, 0 of 6,545 pins over | run 0020 |
+| Throughput | 1,024 Gb/s | 1,024 Gb/s | run 0020, bench `workload` |
+| Frame latency | 64 + at most 11 cycles, equal on all lanes | 69 cycles on each of the 16 lanes, spread 0, on the RTL and on the final netlist | run 0020, bench `workload`, `make latency-final` |
 | Middle memories | 16 (up to 17) | 16 | run 0001 |
-| Cells | about 48,000 | 47,848 synthesized, 52,946 routed | run 0018 |
-| SLVT share | at most 25% of cells | 8 cells (0.0%) | run 0018 |
-| Utilization at floorplan | 46% | 46.0% (49.6% routed) | run 0018 |
-| Die area | at most 32,100 um2 | 32,097 um2 (251.856 x 127.44 um) | run 0018 |
-| Aspect ratio | about 2:1 | 2.01 (247.5 x 123.1 um core) | run 0018 |
-| Pins | lanes west and east in order, the rest south | as specified, the 2,171 pins of releases 1.0 and 1.1 unchanged | run 0018 |
-| Layers | signals on M1 to M7, every third M7 track free | signals on M2 to M7, no shape on a reserved track, abstract included | run 0018 |
-| Static IR drop | at most 2.5% per rail | 1.59% VDD, 1.41% VSS, with 179.2 mW on the workload | run 0018 |
-| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 16 of 20; 14 of 14 hand mutants of the strobe logic | run 0018 |
-| RTL coverage | 90% lines and branches | 99.0%, 98.4% | run 0018 |
-| Scan chains | 16 (15 core, 1 management), none across a domain | 16 of 16 shift correctly in the final netlist | run 0018 |
-| Control outputs after reset | never unknown | none unknown in four-state simulation, `ERROR` included | run 0018 |
-| Equivalence and gate simulation | pass | equiv, rtl and gatesim pass on the final netlist | run 0018 |
-| DRC and LVS | clean | clean on nine draws of 68 windows (the sign-off draw and seeds 2 to 9), which reached 205 of the die's 338 windows; metal traced to the cells' pins | run 0018 |
+| Cells | about 48,000 | 48,057 synthesized, 52,770 routed | run 0020 |
+| SLVT share | at most 25% of cells | 13 cells (0.0%) | run 0020 |
+| Utilization at floorplan | 46% | 46.0% (49.5% routed) | run 0020 |
+| Die area | at most 32,100 um2 | 32,097 um2 (251.856 x 127.44 um) | run 0020 |
+| Aspect ratio | about 2:1 | 2.01 (247.5 x 123.1 um core) | run 0020 |
+| Pins | lanes west and east in order, the rest south | as specified, the 2,171 pins of releases 1.0 to 1.2 unchanged | run 0020 |
+| Layers | signals on M1 to M7, every third M7 track free | signals on M2 to M7, no shape on a reserved track, abstract included | run 0020 |
+| Static IR drop | at most 2.5% per rail | 1.59% VDD, 1.41% VSS, with 179.1 mW on the workload | run 0020 |
+| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 16 of 20; 17 of 17 hand mutants of the strobe and relock logic | run 0020 |
+| RTL coverage | 90% lines and branches | 99.0%, 98.4% | run 0020 |
+| Scan chains | 16 (15 core, 1 management), none across a domain | 16 of 16 shift correctly in the final netlist | run 0020 |
+| Control outputs after reset | never unknown | none unknown in four-state simulation, `ERROR` included | run 0020 |
+| Equivalence and gate simulation | pass | equiv, rtl and gatesim pass on the final netlist | run 0020 |
+| DRC and LVS | clean | clean on eight draws of 68 windows (the sign-off draw and seeds 2 to 8), which reached 196 of the die's 338 windows; metal traced to the cells' pins | run 0020 |
 
 Memory paths and power rest on the memories' typical-only views and are
 estimates. Open items and known weaknesses stand in `signoff/pending`.
-In `shift`, with `scan_en` held high, the sign-off command's timer passes
-no rising edge through the kit's clock gate, so its `shift` slack leaves
-the 1,318 flip-flops behind the 19 clock gates untimed. This stands in
-`signoff/pending` as a fault of the sign-off timing, and the flow's final
-report, which times every path with the test pins free at the 1 GHz
-period, stands in for it (+2.5 ps setup at SS, +4.2 ps hold at FF, run
-0018).
+Release 1.2 listed there, as a fault of the sign-off timing, that in
+`shift` the command's timer passed no rising edge through the kit's
+clock gate and left the 1,318 flip-flops behind the 19 gates untimed. The
+sign-off command of run 0020 times them (6,545 clock sinks in `shift`, as
+in `func`) and reports that nothing fails under that row, so the row is
+gone.
 
 The release bars, `signoff run signoff/pendant_xc.toml --release`, were
-run whole on the build of run 0018 from the project's root and ended in
-SIGNOFF PASS (30 passed, with `lock`, `rebuilt`, `goals` and `record`
-among them, in 27 minutes on 5 threads beside DRC draws). The command reported these checks as not applicable, with
-these reasons:
+run whole on the build of run 0020 from the project's root at the release
+commit and ended in SIGNOFF PASS (30 passed, with `lock`, `rebuilt`,
+`goals` and `record` among them, in 26 minutes on 6 threads beside DRC
+draws). The command reported these checks as not applicable,
+with these reasons:
 
 | Check | Reason given by the sign-off command |
 |---|---|
@@ -103,20 +96,21 @@ these reasons:
 
 ### Closed and open
 
-Closed in release 1.2: the swap decision at a relock, with its bench
-trials that fail on the RTL before the mend; the new layout with its
-sign-off in both modes at SS, TT and FF and every own check; the `shift`
-timing models, committed and held by `rebuilt`; and the four-state
-compile, which now fails with its compiler. Releases 1.0 and 1.1 closed
-the rest of the specification, as the release note gives. Open are DRC
-over the windows of the die that no draw has reached on this layout, the
-items in `signoff/pending`, the open items of the Integration Notes
-(section 8) and of the release note (section 1.5), among them a `COMMIT`
-with `AT` checked in the cycle of a relock word at slot 56 to 63 of
-period 255, which release 1.2 accepts instead of failing it with `PAST`
-(mended on main, not yet released), and an `ID` that reads the same in
-releases 1.1 and 1.2. A clean-checkout `make signoff`
-of the release commit was not run.
+Closed in release 1.3: the `COMMIT` lateness check at a relock word at
+slot 56 to 63 of period 255, with its bench trials that fail on the RTL
+before the mend and three hand mutants of the relock logic; the clock
+tree's far registers, which failed run 0019; and the new layout with its
+sign-off in both modes at SS, TT and FF and every own check. The `shift`
+timing of the flip-flops behind the clock gates, open in release 1.2 as
+a fault of the sign-off timing, is now made by the sign-off command.
+Releases 1.0 to 1.2 closed the rest of the specification, as the release
+note gives. Open are DRC over the windows of the die that no draw has
+reached on this layout, the items in `signoff/pending`, the open items
+of the Integration Notes (section 8) and of the release note (section
+1.5), among them a `COMMIT` with `AT` checked in the cycle of a relock
+word at slot 55 or earlier, which is accepted and swaps at the next
+decision point, and an `ID` that reads the same in releases 1.1 to 1.3.
+A clean-checkout `make signoff` of the release commit was not run.
 
 ## RTL freeze
 
@@ -128,7 +122,9 @@ RTL change needs a reason from a report, a review finding or a failing
 test, given in its commit and its run record. Release 1.2 changed the RTL
 twice: the release 1.1 patches were merged into `rtl/` (commit 787b1ac),
 and the swap decision was mended (commit fd2dcb6, Design Review case 32,
-run 0018).
+run 0018). Release 1.3 changed it once: the `COMMIT` lateness flag at a
+relock was mended (commit 648c89b, Design Review case 33, runs 0019 and
+0020).
 
 ## Test
 
@@ -190,7 +186,10 @@ checkout, it took 3 h 18 min on 12 threads (run 0013), most of it in detailed
 routing and the routed repair, and its largest process reached 30.4 GB.
 In run 0018 the layout of release 1.2 took 1 h 49 min on 12 threads and
 the views, own checks and sign-off command 43 minutes more (the second
-`make signoff`, with the views already built).
+`make signoff`, with the views already built). In run 0020 the layout of
+release 1.3 took 2 h 3 min on 12 threads, with both routed repair rounds
+at about 24 minutes, and `make signoff` 47 minutes more after `make
+views`.
 A failing own check must stand in `signoff/pending`.
 
 ## Release 1.1 ECO
