@@ -32,4 +32,5 @@ Run    Commit      Stage         WNS      TNS      Hold     Overflow  DRC    Are
 0017   4f21e79     RTL checks    n/a      n/a      n/a      n/a       n/a    n/a        ``0017_release_1_1_hand_mutants.rst``
 0018   4d2de60     release       +141     0        +4.2     0         0      7,504      ``0018_release_1_2.rst``
 0019   5bfcd0f     sign-off      +127     0        +4.1     0         0      7,478      ``0019_lateness_mend_layout.rst``
+0020   40f63bb     release       +139     0        +5.5     0         0      7,472      ``0020_release_1_3.rst``
 =====  ==========  ============  =======  =======  =======  ========  =====  =========  ===========================
