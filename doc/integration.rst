@@ -186,7 +186,6 @@ DRC over the whole die               the deck runs on 68 of the die's 338 window
 memory timing and power              rest on the memories' typical-only views (section 7)
 memory layout                        the memories are empty cells in the GDS, which the top's merge must accept or fill
 hold inside the block                +5.5 ps at FF, to be confirmed in the top's flat timing (section 5)
-``COMMIT`` in a relock cycle         a ``COMMIT`` with ``AT`` naming the next multiframe that is checked in the cycle of a relock word at slot 55 or earlier of period 255 is accepted and swaps at the next decision point, where the Interface Specification (section 4.3) gives ``PAST``
 control mutants 98, 104, 105, 108    they change no value that a consumer samples, so no test at the pins sees them (run 0005)
 review-draw mutants 4 and 21         reasoned invisible at the pins (run 0011)
 ===================================  ============================================================

@@ -390,9 +390,12 @@ A relock word that the running count numbers slot 55 or earlier of period
 255 skips the decision point, and one at slot 56 or later comes after it.
 If a relock skips the decision point of a ``COMMIT`` with ``AT``, the swap
 takes place at the next decision point, and ``MULTIFRAME`` gives that
-multiframe. While ``PENDING`` is high, the standby page is closed to
-commands and raw accesses. ``MULTIFRAME`` bits 31:16 give the multiframe of the
-swap as soon as it is decided.
+multiframe. A ``COMMIT`` with ``AT`` naming the skipped multiframe that is
+issued in the cycle in which the relock word (or the realigned word) reaches
+the pins, or in one of the next two cycles, either fails with ``PAST`` or
+swaps at the next decision point. While ``PENDING`` is high, the standby
+page is closed to commands and raw accesses. ``MULTIFRAME`` bits 31:16 give
+the multiframe of the swap as soon as it is decided.
 
 Two slices under one map swap in the same multiframe when software reads
 ``MULTIFRAME`` of each, and issues ``COMMIT`` with ``AT`` to each naming the same

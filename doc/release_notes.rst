@@ -125,8 +125,6 @@ DRC over the whole die               each sign-off run checks 68 of the die's 33
 memory timing and power              rest on the memories' typical-only views, so they are estimates
 memory layout                        the memories are empty cells in the GDS, which the top's merge must accept or fill
 hold inside the block                +5.5 ps at FF on a memory's write data, to be confirmed in the top's flat timing
-``COMMIT`` in a relock cycle         a ``COMMIT`` with ``AT`` naming the next multiframe that is checked in the cycle of a relock word at slot 55 or earlier of period 255 is accepted, since the register block's distance test reads the count one station after ING, and swaps at the next decision point; from the relock word on the count already names that multiframe, so section 4.3 of the Interface Specification gives ``PAST``
-``COMMIT`` just before a relock      a ``COMMIT`` with ``AT`` checked in the cycle before a relock word at slot 55 still fails with ``PAST``, since the relock is not yet known there
 releases 1.1 to 1.3 alike in ``ID``  the revision field was not raised, so software cannot tell the three releases apart
 hand mutants                         17 hand mutants are all caught (run 0020), but they do not cover every expression, no make target runs them, and which of the sign-off draw's mutants fall in that logic was not listed
 clear meeting a strobe event         the bench sets a clear against a strobe event only with its own timing of a register write
@@ -236,7 +234,6 @@ memory layout                        the memories are empty cells in the GDS, wh
 hold inside the block                +4.2 ps at FF on a memory's write data, to be confirmed in the top's flat timing
 shift timing behind clock gates      with ``scan_en`` held high the sign-off timer passes no rising edge through the kit's clock gate, so the 1,318 flip-flops behind the 19 gates are timed in ``shift`` only by the flow's report with the test pins free, at the 1 GHz period (``signoff/pending``)
 ``COMMIT`` lateness at a relock      the lateness flag is cleared in every relock cycle, so a ``COMMIT`` with ``AT`` naming the next multiframe that is checked in the cycle of a relock word at slot 56 to 63 of period 255 is accepted and swaps one multiframe late, where the Interface Specification, section 4.3, has it fail with ``PAST``; release 1.3 mends it (section 1)
-``COMMIT`` just before a relock      a ``COMMIT`` with ``AT`` checked in the cycle before a relock word at slot 55 still fails with ``PAST``, since the relock is not yet known there
 release 1.1 and 1.2 alike in ``ID``  the revision field was not raised, so software cannot tell the two releases apart
 mutants in the strobe logic          14 hand mutants are all caught on the sources of release 1.2 (run 0018), but they do not cover every expression, no make target runs them, and which of the sign-off draw's mutants fall there was not listed
 clear meeting a strobe event         the bench sets a clear against a strobe event only with its own timing of a register write

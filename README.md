@@ -107,9 +107,7 @@ Releases 1.0 to 1.2 closed the rest of the specification, as the release
 note gives. Open are DRC over the windows of the die that no draw has
 reached on this layout, the items in `signoff/pending`, the open items
 of the Integration Notes (section 8) and of the release note (section
-1.5), among them a `COMMIT` with `AT` checked in the cycle of a relock
-word at slot 55 or earlier, which is accepted and swaps at the next
-decision point, and an `ID` that reads the same in releases 1.1 to 1.3.
+1.5), among them an `ID` that reads the same in releases 1.1 to 1.3.
 A clean-checkout `make signoff` of the release commit was not run.
 
 ## RTL freeze
